@@ -13,11 +13,18 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY := openroad -no_init -no_splash -threads $(THREADS) -python -exit
 SIGNOFF := signoff
 
-FLOW := flow/platform.tcl flow/setup.tcl flow/settings/$(LEVEL).tcl
-RTL_mtt_slice := $(wildcard rtl/mtt_pkg.sv rtl/clock_gate.sv rtl/mtt_bucket_ram.sv rtl/mtt_meta_ram.sv rtl/slice_*.sv rtl/mtt_slice.sv)
-RTL_elbe_mtt := $(wildcard rtl/*.sv)
-TIMING := flow/load_timing.tcl $(wildcard constraints/$(LEVEL).*.sdc)
-PYTHON := flow/settings.py
+# A stage depends on the stamps of what it reads. A stamp is rewritten only
+# when the file's content changes, so a stage is redone after a change of
+# content, not of date.
+STAMPS := build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+FLOW := $(call stamp,flow/platform.tcl flow/setup.tcl flow/settings/$(LEVEL).tcl)
+RTL_mtt_slice := $(call stamp,$(wildcard rtl/mtt_pkg.sv rtl/clock_gate.sv rtl/mtt_bucket_ram.sv rtl/mtt_meta_ram.sv rtl/slice_*.sv rtl/mtt_slice.sv))
+RTL_elbe_mtt := $(call stamp,$(wildcard rtl/*.sv))
+TIMING := $(call stamp,flow/load_timing.tcl $(wildcard constraints/$(LEVEL).*.sdc))
+PYTHON := $(call stamp,flow/settings.py)
+REPORT := $(call stamp,flow/stage_report.tcl flow/clock_report.tcl)
 
 # The slice's floorplan is an SRAM row along one edge. The top's is the
 # four hardened slices around a spine, read through the slice's views, and
@@ -27,8 +34,16 @@ FLOORPLAN_mtt_slice := flow/floorplan.tcl
 FLOORPLAN_elbe_mtt := flow/floorplan_spine.tcl
 MACROS_mtt_slice := flow/place_macros.py
 MACROS_elbe_mtt := flow/place_spine.py
-VIEWS_elbe_mtt := $(SLICE_VIEWS)/mtt_slice.lef $(SLICE_VIEWS)/mtt_slice_SS.lib
-BUMPS_elbe_mtt := flow/bumps/elbe_mtt.bumps
+BUMPS_elbe_mtt := $(call stamp,flow/bumps/elbe_mtt.bumps)
+
+# The top places against the slice's abstract and builds its tree against
+# the slice's Liberty at each corner, all from the routed slice. The
+# abstract counts by content, so a new slice route that keeps the outline
+# and pins leaves the top's placement alone.
+SLICE_LIBS := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/mtt_slice_$(corner).lib)
+LEF_elbe_mtt := $(call stamp,$(SLICE_VIEWS)/mtt_slice.lef)
+LIBS_elbe_mtt := $(SLICE_LIBS)
+GDS_elbe_mtt := build/mtt_slice/6_final.gds
 
 # Runs a step with its log in OUT/logs, prints the log's tail on failure
 # and the step's time on success.
@@ -42,22 +57,26 @@ define step
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts views ir bumps early check clean-level
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-views slice-early slice-check
-.PHONY: top-synth top-floorplan top-global-place top-place top-ir top-bumps top-early top-early-placed top-check
-.PHONY: ci ci-flow readme-picture
+.PHONY: synth floorplan global-place place cts route final views ir ir-static bumps early check clean-level
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-views slice-ir-static slice-early slice-check
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-ir top-ir-static top-bumps top-early top-early-placed top-check
+.PHONY: ci ci-flow readme-picture signoff FORCE
 
 # levels
-slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-views slice-early slice-check:
+slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-views slice-ir-static slice-early slice-check:
 	$(MAKE) LEVEL=mtt_slice $(patsubst slice-%,%,$@)
 
 top-synth:
 	$(MAKE) LEVEL=elbe_mtt synth
 
-# The top reads the placed slice's abstract and Liberty, so the slice is
+# The top reads the routed slice's abstract, Liberty and GDS, so the slice is
 # brought up to date first.
-top-floorplan top-global-place top-place top-ir top-check: slice-views
+top-floorplan top-global-place top-place top-cts top-route top-final top-ir top-check: slice-views
 	$(MAKE) LEVEL=elbe_mtt $(patsubst top-%,%,$@)
+
+# The top's IR run adds the slice's own drop from its report.
+top-ir-static: slice-ir-static
+	$(MAKE) LEVEL=elbe_mtt ir-static
 
 # The bump map is committed. After the die changes, this writes it and the
 # sign-off feed points again from the new floorplan.
@@ -65,7 +84,7 @@ top-bumps: slice-views
 	$(MAKE) LEVEL=elbe_mtt bumps
 
 # CI does not place the top, so its early run reads the synthesised
-# netlist. The placed top is judged with the slice's Liberty.
+# netlist. The placed top is judged with the slice's views.
 top-early:
 	$(MAKE) LEVEL=elbe_mtt early EARLY_DB=build/elbe_mtt/1_synth.v
 
@@ -74,24 +93,29 @@ top-early-placed: top-place
 	  EARLY_VARS="-D slice_lef=$(SLICE_VIEWS)/mtt_slice.lef -D slice_lib_slow=$(SLICE_VIEWS)/mtt_slice_SS.lib \
 	  -D slice_lib_typical=$(SLICE_VIEWS)/mtt_slice_TT.lib -D slice_lib_fast=$(SLICE_VIEWS)/mtt_slice_FF.lib"
 
-# The flow's share of CI: the slice through global placement with its early
-# sign-off run and the floorplan check on its legal placement, and the top's
-# early run.
 # Every CI check: model tests, four-state reset check, signoff's function
 # checks at both levels and the flow; ends with the tally.
 ci:
 	bash scripts/run_ci.sh
 
-# The README's picture of the placed top, about 400 pixels high
-readme-picture: top-place
-	mkdir -p doc/images
-	env DATABASE=build/elbe_mtt/3_place.odb IMAGE=doc/images/elbe_mtt_placed.png IMAGE_HEIGHT=400 \
-	  LEVEL=elbe_mtt $(OPENROAD) flow/image.tcl
-
+# The flow's share of CI: the slice through global placement with its early
+# sign-off run and the floorplan check on its legal placement, and the top's
+# early run.
 ci-flow: slice-global-place
 	$(MAKE) slice-early
 	$(MAKE) slice-check
 	$(MAKE) top-early
+
+# Both levels from the RTL to GDS, then sign-off and the project's own
+# checks on them; the tally names every check that did not pass.
+signoff:
+	bash scripts/signoff_all.sh
+
+# The README's picture of the routed top, about 400 pixels high
+readme-picture: top-final
+	mkdir -p doc/images
+	env DATABASE=build/elbe_mtt/6_final.odb IMAGE=doc/images/elbe_mtt_final.png IMAGE_HEIGHT=400 \
+	  LEVEL=elbe_mtt $(OPENROAD) flow/image.tcl
 
 # stages
 synth: $(OUT)/1_synth.v
@@ -99,63 +123,85 @@ floorplan: $(OUT)/2_floorplan.odb $(OUT)/2_floorplan.png
 global-place: floorplan $(OUT)/3_2_scan_chains.odb $(OUT)/3_1_global_place.png
 place: global-place $(OUT)/3_place.odb $(OUT)/3_3_repair.png $(OUT)/3_place.png
 cts: place $(OUT)/4_cts.odb $(OUT)/4_cts.png
+route: cts $(OUT)/5_2_route.odb $(OUT)/5_1_global_route.png $(OUT)/5_2_route.png
+final: route $(OUT)/6_final.gds $(OUT)/6_final.png
 
 # synthesis
-$(OUT)/1_synth.v: flow/synth.tcl $(FLOW) $(RTL_$(LEVEL))
+$(OUT)/1_synth.v: $(call stamp,flow/synth.tcl) $(FLOW) $(RTL_$(LEVEL))
 	$(call step,1_synth,$(YOSYS) flow/synth.tcl)
 
 # floorplan
-$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v $(FLOORPLAN_$(LEVEL)) $(FLOW) $(VIEWS_$(LEVEL))
+$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v $(call stamp,$(FLOORPLAN_$(LEVEL))) $(FLOW) $(LEF_$(LEVEL))
 	$(call step,2_1_floorplan,$(OPENROAD) $(FLOORPLAN_$(LEVEL)))
 
-$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb $(MACROS_$(LEVEL)) $(PYTHON) $(FLOW)
+$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb $(call stamp,$(MACROS_$(LEVEL))) $(PYTHON) $(FLOW)
 	$(call step,2_2_macros,$(ODBPY) $(MACROS_$(LEVEL)) $< $@)
 
-$(OUT)/2_3_grid.odb: $(OUT)/2_2_macros.odb flow/power_grid.tcl flow/bump_map.tcl $(FLOW) $(BUMPS_$(LEVEL))
+$(OUT)/2_3_grid.odb: $(OUT)/2_2_macros.odb $(call stamp,flow/power_grid.tcl flow/bump_map.tcl) $(FLOW) $(BUMPS_$(LEVEL))
 	$(call step,2_3_grid,$(OPENROAD) flow/power_grid.tcl)
 
-$(OUT)/2_4_pins.odb: $(OUT)/2_3_grid.odb flow/place_pins.py $(PYTHON) $(FLOW)
+$(OUT)/2_4_pins.odb: $(OUT)/2_3_grid.odb $(call stamp,flow/place_pins.py) $(PYTHON) $(FLOW)
 	$(call step,2_4_pins,$(ODBPY) flow/place_pins.py $< $@)
 
-$(OUT)/2_floorplan.odb: $(OUT)/2_4_pins.odb flow/scan_swap.py $(PYTHON) $(FLOW)
+$(OUT)/2_floorplan.odb: $(OUT)/2_4_pins.odb $(call stamp,flow/scan_swap.py) $(PYTHON) $(FLOW)
 	$(call step,2_5_scan_swap,$(ODBPY) flow/scan_swap.py $< $(OUT)/synchronisers.txt $@)
 
 # placement
-$(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb flow/global_place.tcl $(FLOW) $(TIMING)
+$(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb $(call stamp,flow/global_place.tcl) $(FLOW) $(TIMING)
 	$(call step,3_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(OUT)/3_2_scan_chains.odb: $(OUT)/3_1_global_place.odb flow/scan_stitch.py flow/netlist.py $(PYTHON) $(FLOW)
+$(OUT)/3_2_scan_chains.odb: $(OUT)/3_1_global_place.odb $(call stamp,flow/scan_stitch.py flow/netlist.py) $(PYTHON) $(FLOW)
 	$(call step,3_2_scan_chains,$(ODBPY) flow/scan_stitch.py $< $@)
 
-$(OUT)/3_3_repair.odb: $(OUT)/3_2_scan_chains.odb flow/repair.tcl $(FLOW) $(TIMING)
+$(OUT)/3_3_repair.odb: $(OUT)/3_2_scan_chains.odb $(call stamp,flow/repair.tcl) $(FLOW) $(TIMING)
 	$(call step,3_3_repair,$(OPENROAD) flow/repair.tcl)
 
-$(OUT)/3_place.odb: $(OUT)/3_3_repair.odb flow/detail_place.tcl $(FLOW) $(TIMING)
+$(OUT)/3_place.odb: $(OUT)/3_3_repair.odb $(call stamp,flow/detail_place.tcl) $(FLOW) $(TIMING)
 	$(call step,3_4_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
-# clock tree
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/clock_tree.tcl $(FLOW) $(TIMING)
+# clock tree, with setup and hold repair at the slow and the fast corner
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,flow/clock_tree.tcl) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))
 	$(call step,4_cts,$(OPENROAD) flow/clock_tree.tcl)
 
+# routing
+$(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb $(call stamp,flow/global_route.tcl) $(FLOW) $(TIMING) $(REPORT)
+	$(call step,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(OUT)/5_2_route.odb: $(OUT)/5_1_global_route.odb $(call stamp,flow/detail_route.tcl) $(FLOW)
+	$(call step,5_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# The final database, netlist, DEF and parasitics, timed at each corner,
+# then the stream with the kit's cells and any block's GDS.
+$(OUT)/6_final.odb: $(OUT)/5_2_route.odb $(call stamp,flow/final.tcl) $(FLOW) $(TIMING) $(REPORT)
+	$(call step,6_final,$(OPENROAD) flow/final.tcl)
+
+$(OUT)/6_final.gds: $(OUT)/6_final.odb $(call stamp,flow/gds.py) $(GDS_$(LEVEL))
+	$(call step,6_gds,$(PYTHON_EXE) flow/gds.py $(OUT)/6_final_stream.txt $(LEVEL) $@)
+
 # pictures
-$(OUT)/%.png: $(OUT)/%.odb flow/image.tcl
+$(OUT)/%.png: $(OUT)/%.odb $(call stamp,flow/image.tcl)
 	$(call step,$*_image,env DATABASE=$< IMAGE=$@ $(OPENROAD) flow/image.tcl)
 
-# Views of a hardened level for its parent, from its legal placement: the
+# Views of a hardened level for its parent, from its final database: the
 # abstract, and a Liberty model for each corner, each in a session of its own.
-VIEW_DB ?= $(OUT)/3_place.odb
+VIEW_DB ?= $(OUT)/6_final.odb
 views: $(OUT)/views/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/views/$(LEVEL)_$(corner).lib)
 
-$(OUT)/views/$(LEVEL).lef: $(VIEW_DB) flow/abstract.tcl $(FLOW)
+$(OUT)/views/$(LEVEL).lef: $(VIEW_DB) $(call stamp,flow/abstract.tcl) $(FLOW)
 	$(call step,views_lef,env DATABASE=$< $(OPENROAD) flow/abstract.tcl)
 
-$(OUT)/views/$(LEVEL)_%.lib: $(VIEW_DB) flow/timing_model.tcl $(FLOW) $(TIMING)
+$(OUT)/views/$(LEVEL)_%.lib: $(VIEW_DB) $(call stamp,flow/timing_model.tcl) $(FLOW) $(TIMING)
 	$(call step,views_$*,env DATABASE=$< CORNER=$* $(OPENROAD) flow/timing_model.tcl)
 
 # Static IR drop of the grid at the floorplan, fed at the bumps
 ir: $(OUT)/2_floorplan.odb
 	$(call step,ir_floorplan,$(ODBPY) scripts/floorplan_ir.py $<)
 	@cat $(OUT)/reports/ir_floorplan.txt
+
+# Static IR drop of the final grid per rail at 1.25 times the workload's
+# power, from the sign-off run's power of each instance
+ir-static: $(OUT)/6_final.odb
+	$(ODBPY) scripts/ir_static.py $< build/signoff/$(LEVEL)/power/instances.tsv
 
 bumps: $(OUT)/2_1_floorplan.odb
 	$(ODBPY) flow/bumps/make_bump_map.py $<
@@ -173,3 +219,11 @@ check: $(CHECK_DB)
 
 clean-level:
 	rm -rf $(OUT)
+
+# content stamps
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:

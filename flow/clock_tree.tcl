@@ -1,7 +1,35 @@
-# Clock tree on the legal placement, then the constraints against the built tree
+# Clock tree on the legal placement, then setup and hold repair against the
+# built tree at the slow and the fast corner
 source flow/setup.tcl
 read_db $out/3_place.odb
+set timing_corners {SS FF}
 source flow/load_timing.tcl
+
+# The tree builder gives macros a branch of their own, which clocked the
+# slice's SRAMs up to 200 ps after its flops, and every SRAM input then
+# needed 170 ps of hold delay. Each SRAM clock pin gets a buffer beside it
+# instead, which the builder takes for a clock gate on the register tree's
+# root. The SRAMs are then clocked about 200 ps ahead of the flops, which
+# covers their 50 ps of hold and costs their write paths the same setup.
+set block [ord::get_db_block]
+set pin_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $block_masters} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  set leaf [odb::dbNet_create $block "[$inst getName]_clk"]
+  set buffer [odb::dbInst_create $block $pin_buffer "[$inst getName]_clk_buffer"]
+  $iterm disconnect
+  $iterm connect $leaf
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
 
 # Clock nets will be routed on M5 and above, whose resistance is about a
 # third of the platform's default clock estimate.
@@ -9,20 +37,30 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load
+
 set_propagated_clock [all_clocks]
 
-# Port budgets count from the mean arrival at the port registers, which
-# exists only now, so the functional constraints are read again.
+# Port budgets count from the mean arrival at the registers, which exists
+# only now, so the functional constraints are read again.
 set ::clock_tree_built 1
 read_sdc [dict get $modes func]
-foreach port $test_controls {
-  unset_case_analysis [get_ports $port]
-  set_false_path -from [get_ports $port]
-}
+free_test_controls
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/clock_report.tcl
+puts [port_clock_report]
+repair_clock_nets
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Every SRAM input wants 50 ps of hold at each corner, so hold repair takes
+# the kit's delay cells too, which the platform bars with the other small
+# sizes.
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/reports/4_cts_hold_before.txt
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 
@@ -30,14 +68,7 @@ check_placement -verbose
 global_connect
 write_db $out/4_cts.odb
 
-# reports
+# reports, at each corner
 estimate_parasitics -placement
-set report $out/reports/4_cts_timing.txt
-report_clock_skew > $report
-report_clock_latency >> $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
-report_worst_slack -max -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_tns -digits 1 >> $report
-puts [exec tail -3 $report]
+source flow/stage_report.tcl
+stage_report $out/reports/4_cts_timing.txt

@@ -48,3 +48,13 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set site asap7sc7p5t
 set site_width 0.054
+
+# Fill of every flavour, since each filler must match its neighbours' implant,
+# decap sizes first
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffix $vt]_220121a.gds }]

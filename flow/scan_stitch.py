@@ -49,6 +49,7 @@ def serpentine(flops, stripe):
 
 
 stripe = 20 * block.getRows()[0].getSite().getHeight()
+report = []
 for clock, bits in chains.items():
     flops = serpentine(domains.get(clock, []), stripe)
     if len(flops) < len(bits):
@@ -81,5 +82,11 @@ for clock, bits in chains.items():
                     odb.dbInst_destroy(tie)
             odb.dbNet_destroy(old)
         print(f"chain {bit}: {clock}, {len(part)} flops")
+        report.append(f"{bit} {clock} {len(part)} {part[0].getName()} {part[-1].getName()}")
+
+# The shift simulation reads the chains' lengths from here.
+with open(f"build/{block.getName()}/reports/scan_chains.txt", "w") as handle:
+    handle.write("# scan bit, clock, flops, first flop, last flop\n")
+    handle.write("\n".join(report) + "\n")
 
 design.writeDb(target)

@@ -19,47 +19,16 @@ set view_sdc $out/views/${design}_no_driver.sdc
 set handle [open $view_sdc w]
 puts $handle [join $constraints "\n"]
 close $handle
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
 # Scan enable is left free, so the scan paths have arcs for the parent's
 # shift mode too.
 foreach port $test_controls {
   unset_case_analysis [get_ports $port]
 }
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $out/6_final.spef
 
 set view $out/views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
-
-# The views come from the placed level, whose gated clock branches are not
-# buffered yet, and the model's clock tree path arcs carry their delay
-# (about 850 ps at SS). The parent's timer takes that off every output arc
-# of a block on an ideal clock, which put the slice's outputs 700 ps early,
-# so these arcs are left out. Views of a level with its clock tree built
-# must keep them.
-set handle [open $view]
-set lines [split [read $handle] "\n"]
-close $handle
-set kept {}
-set skip 0
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  if {!$skip && [string trim $line] eq "timing() \{"
-      && [regexp {clock_tree_path} [lindex $lines [expr {$index + 2}]]]} {
-    set skip 1
-    set depth 0
-  }
-  if {$skip} {
-    incr depth [regexp -all {\{} $line]
-    incr depth -[regexp -all {\}} $line]
-    if {$depth == 0} {
-      set skip 0
-    }
-    continue
-  }
-  lappend kept $line
-}
-set handle [open $view w]
-puts -nonewline $handle [join $kept "\n"]
-close $handle

@@ -47,7 +47,9 @@ def inside(box, outer):
 
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+# Fill and decap (class CORE SPACER) count as free area, as at placement.
+cells = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 logic = [inst for inst in cells if inst.getMaster().getType() == "CORE"]
 core_area = core.dx() * core.dy() / dbu / dbu
 
@@ -89,7 +91,7 @@ placed = (sum(area(inst) for inst in cells if in_region(inst))
           + sum(area(inst) for inst in srams if in_region(inst))) / region_area
 ceiling = settings.number("utilisation_ceiling")
 report("utilisation", placed <= ceiling,
-       f"{placed:.1%} placed over {region_name}, at most {ceiling:.0%} before the clock tree")
+       f"{placed:.1%} placed over {region_name} without fill, at most {ceiling:.0%} before the clock tree")
 
 # The starting figure is the floorplan's, from the synthesised netlist. A
 # spine is rounded up to the block grid, so its start may lie up to 1.5

@@ -3,11 +3,12 @@
 include = ["signoff/elbe_mtt.limits.toml", "flow/bumps/elbe_mtt_sources.toml"]
 design = "designs/elbe_mtt.json"
 
-# Views of the placed slice, for an early run on the placed top (make
-# top-early-placed gives them with -D). Left empty, the slice stands for
-# its RTL ports alone.
+# The routed slice's views and GDS, which make signoff gives with -D.
+# Left empty, as in CI's early run on the synthesised top, the slice
+# stands for its RTL ports alone.
 [vars]
 slice_lef = ""
+slice_gds = ""
 slice_lib_slow = ""
 slice_lib_typical = ""
 slice_lib_fast = ""
@@ -37,6 +38,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "mtt_slice"
 lef = "$slice_lef"
+gds = "$slice_gds"
 lib = { slow = "$slice_lib_slow", typical = "$slice_lib_typical", fast = "$slice_lib_fast" }
 
 # Scan is stitched after global placement and tested by its own shift

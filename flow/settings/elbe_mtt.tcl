@@ -13,11 +13,10 @@ set synchroniser_modules {reset_sync bit_sync}
 set abc_delay 1000
 set modes {func constraints/elbe_mtt.func.sdc shift constraints/elbe_mtt.shift.sdc}
 
-# slice views, written from the placed slice (the Liberty at the report corner)
+# slice views, written from the routed slice, a Liberty file for each corner
 set block_masters {mtt_slice}
 set block_views build/mtt_slice/views
 set block_lefs [list $block_views/mtt_slice.lef]
-set block_liberty [list $block_views/mtt_slice_SS.lib]
 
 # floorplan
 # The slices stand in two columns with the spine between them, and the
@@ -108,12 +107,14 @@ set block_database build/mtt_slice/3_place.odb
 set place_density 0.62
 set port_buffers 1
 set setup_margin 50
+# Hold inside a block reads a few ps worse in flat timing than alone.
+set hold_margin 10
 set utilisation_ceiling 0.70
 set slvt_share_max 0.32
 
 # routing: M7 over the slices for power vias only, M8 and M9 for power
 set route_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M2 M7}
 
 # reports
 set report_corner SS

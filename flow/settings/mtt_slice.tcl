@@ -13,7 +13,6 @@ set black_boxes {}
 set black_box_macros {}
 set block_masters {}
 set block_lefs {}
-set block_liberty {}
 set macros {fakeram_256x128 fakeram7_256x32}
 set synchroniser_modules {reset_sync bit_sync}
 # ABC's target leaves the flops and the uncertainty their share of 1176 ps.
@@ -79,12 +78,16 @@ set tap_distance 25
 set place_density 0.62
 set port_buffers 0
 set setup_margin 50
+# Hold inside a block reads a few ps worse in flat timing than alone.
+set hold_margin 10
 set utilisation_ceiling 0.70
 set slvt_share_max 0.32
 
 # routing: M1 only for cell pins, M7 and above belong to the top
+# Clocks share the signal layers. Held to M4 to M6, a leaf net into an SRAM
+# pin channel detoured from 40 um to about 300 um at global routing.
 set route_layers {M2 M6}
-set clock_layers {M4 M6}
+set clock_layers {M2 M6}
 
 # reports
 set report_corner SS

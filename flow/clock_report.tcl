@@ -1,0 +1,73 @@
+# Clock arrival at a level's registers: all of them, and those on port
+# paths (the first register behind each input and ahead of each output),
+# against the mean of all. Arrivals are the late rise at the clock pin,
+# taken as the worst over the corners that the session holds.
+
+proc clock_arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    if {[regexp {^(fakeram|mtt_slice)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    dict set found [get_full_name $pin] $arrival
+  }
+  return $found
+}
+
+proc port_register_pins {} {
+  set insts {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] in $::test_controls} continue
+    lappend insts {*}[get_fanout -from $port -flat -endpoints_only -only_cells]
+  }
+  foreach port [all_outputs] {
+    lappend insts {*}[get_fanin -to $port -flat -startpoints_only -only_cells]
+  }
+  set pins {}
+  foreach inst [lsort -unique $insts] {
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc summary {name arrivals mean} {
+  set values [dict values $arrivals]
+  if {![llength $values]} {
+    return [format "%-24s none" $name]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [format "%-24s %6d  min %7.1f  max %7.1f  skew %6.1f  from mean %+6.1f / %+6.1f ps" \
+    $name [llength $values] $low $high [expr {$high - $low}] [expr {$low - $mean}] [expr {$high - $mean}]]
+}
+
+proc port_clock_report {} {
+  set all [clock_arrivals [all_registers -clock_pins]]
+  if {![dict size $all]} {
+    error "no register has a clock arrival"
+  }
+  set values [dict values $all]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set mean [expr {$total / [llength $values]}]
+  set ports [clock_arrivals [port_register_pins]]
+  set lines [list "clock arrival at the registers (late rise, ps), mean [format %.1f $mean]"]
+  lappend lines [summary "all registers" $all $mean]
+  lappend lines [summary "port registers" $ports $mean]
+  set worst ""
+  dict for {pin arrival} $ports {
+    if {$worst eq "" || abs($arrival - $mean) > abs([dict get $ports $worst] - $mean)} {
+      set worst $pin
+    }
+  }
+  if {$worst ne ""} {
+    lappend lines [format "farthest port register from the mean: %s at %.1f ps" $worst [dict get $ports $worst]]
+  }
+  return [join $lines "\n"]
+}

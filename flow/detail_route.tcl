@@ -1,0 +1,15 @@
+# Fill, then detailed routing on the global guides
+source flow/setup.tcl
+read_db $out/5_1_global_route.odb
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+read_guides $out/5_1_global_route.guide
+
+# Every empty site gets a filler, the decap sizes first, before the router
+# draws wires beside them.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc $out/reports/5_2_route_drc.rpt -verbose 1
+check_antennas
+write_db $out/5_2_route.odb

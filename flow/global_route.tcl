@@ -1,0 +1,43 @@
+# Global routing with repair on its parasitics
+source flow/setup.tcl
+read_db $out/4_cts.odb
+set timing_corners {SS FF}
+source flow/load_timing.tcl
+set ::clock_tree_built 1
+read_sdc [dict get $modes func]
+free_test_controls
+set_propagated_clock [all_clocks]
+
+# Signals and clocks stay within the level's layers. The stock quarter of
+# each layer kept back for the detailed router sent nets from the SRAM pin
+# channels on long detours (a clock leaf of 40 um grew to 300 um), so M2
+# and M3 keep a fifth back and the upper layers, at about a quarter of
+# their use, a tenth.
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2-M3 0.2
+set_global_routing_layer_adjustment M4-[lindex $route_layers 1] 0.1
+global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin [expr {$setup_margin / 2}] -skip_last_gasp
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_after_repair.rpt
+
+# ASAP7 has no antenna rules, so this finds and mends nothing there.
+repair_antennas
+check_antennas
+global_connect
+write_db $out/5_1_global_route.odb
+write_guides $out/5_1_global_route.guide
+
+# reports, at each corner
+estimate_parasitics -global_routing
+source flow/stage_report.tcl
+stage_report $out/reports/5_1_global_route_timing.txt

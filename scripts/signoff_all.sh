@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Both levels to GDS, sign-off on each, and the project's own checks; ends
+# with the tally. The slice's sign-off runs beside the top's flow.
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/logs
+passed=0
+failed=0
+failures=()
+
+tally() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "--- $1 passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$1")
+    echo "--- $1 FAILED (log: build/logs/$1.log)"
+    tail -n 20 "build/logs/$1.log"
+  fi
+}
+
+run() {
+  local name=$1
+  shift
+  "$@" > "build/logs/$name.log" 2>&1
+  tally "$name" $?
+}
+
+# A whole sign-off run exits 0 on PASS and on OPEN, so its verdict is read too.
+slice_views=build/mtt_slice/views
+slice_files=(-D slice_lef=$slice_views/mtt_slice.lef -D slice_gds=build/mtt_slice/6_final.gds
+  -D slice_lib_slow=$slice_views/mtt_slice_SS.lib -D slice_lib_typical=$slice_views/mtt_slice_TT.lib
+  -D slice_lib_fast=$slice_views/mtt_slice_FF.lib)
+
+signoff_level() {
+  local level=$1
+  shift
+  signoff run "signoff/$level.toml" -j 4 "$@" > "build/logs/signoff-$level.log" 2>&1
+  local status=$?
+  grep -E "^(FAIL|ERROR|OPEN) |^SIGNOFF" "build/logs/signoff-$level.log" | head -n 60
+  if ! grep -q "^SIGNOFF PASS" "build/logs/signoff-$level.log"; then
+    status=1
+  fi
+  tally "signoff-$level" $status
+}
+
+# slice to GDS and its views
+run flow-slice make slice-final slice-views
+if [ "$failed" -ne 0 ]; then
+  echo "the slice did not reach GDS"
+  exit 1
+fi
+
+signoff_level mtt_slice &
+slice_signoff=$!
+run flow-top make top-final
+wait $slice_signoff
+signoff_level elbe_mtt "${slice_files[@]}"
+
+# the project's own checks on the final databases
+run check-slice make slice-check CHECK_DB=build/mtt_slice/6_final.odb
+run check-top make top-check CHECK_DB=build/elbe_mtt/6_final.odb
+run scan-slice python3 scripts/scan_shift.py mtt_slice --netlist build/mtt_slice/6_final.v
+run scan-top python3 scripts/scan_shift.py elbe_mtt --netlist build/elbe_mtt/6_final.v \
+  --block-netlist build/mtt_slice/6_final.v
+run ir-slice make slice-ir-static
+run ir-top make top-ir-static
+for corner in SS TT FF; do
+  run flat-$corner env CORNER=$corner TOP_RUN=build/signoff/elbe_mtt SLICE_RUN=build/signoff/mtt_slice \
+    REPORT=build/elbe_mtt/reports/flat_timing_$corner.txt sta -no_init -threads 4 -exit scripts/flat_timing.tcl
+done
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
