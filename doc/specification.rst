@@ -348,11 +348,19 @@ in-order read per cycle are therefore sustained.
 Responses and misses
 ^^^^^^^^^^^^^^^^^^^^
 
-Responses leave in request order. A miss response also puts the lookup's
+Responses leave in request order. The response register has a spare
+register behind it, which takes the next result while ``rsp_ready`` holds
+the response. The merge stops only while the spare is full, so
+``rsp_ready``, which arrives 590 ps into the cycle, drives the two
+registers alone and never the stream pops or their clock gates. With
+``rsp_ready`` held high the spare stays empty and the latency is
+unchanged. A miss response also puts the lookup's
 region and VPN into the miss queue (8 entries), which feeds the miss port,
 so misses leave in response order. When ``CONTROL.miss_enable`` is 0 as
-a miss response enters the response register, no miss beat is sent for
-it; beats already queued are sent. A miss response waits while the miss queue is full.
+a miss response leaves the merge, no miss beat is sent for it, while
+beats already queued are sent. A beat is queued as its response enters
+the response register, so the miss port is never ahead of the response
+port by more than the response held there. A miss response waits while the miss queue is full.
 
 Inserts
 ^^^^^^^
@@ -552,6 +560,26 @@ The slice's 398 signal pins are on M4 only, and its die height is chosen
 so that the M4 tracks map onto themselves under mirroring; M4 and M6
 cannot both be symmetric with the kit's track offsets. Slices route on M1
 to M6, the top on M2 to M7, and M8 and M9 carry power alone.
+
+Clock trees
+-----------
+
+Each level builds its own tree from its ``clk`` port (and the top from
+``ring_clk``), with the clock gates' branches balanced against the
+ungated registers by the tree builder. Clock wires are estimated on M5
+and route on the signal layers.
+
+An SRAM's clock pin is driven by a buffer placed beside it, whose input
+hangs on the root of the register tree. The SRAM is then clocked about
+200 ps before the flops around it. Its inputs want 50 ps of hold at every
+corner, which this early clock covers, and its write paths give up the
+same amount of setup, which they have to spare. Its read data is
+registered in the next cycle in any case.
+
+At the top, each slice is a sink of the tree whose insertion delay comes
+from the clock-tree arcs of its Liberty view, so the slices' registers and
+the spine's are balanced. The registers on port paths must lie within 5%
+of the period of the mean arrival at every corner.
 
 Power grid and IR budget
 ------------------------

@@ -1,15 +1,18 @@
-# Clock arrival at a level's registers: all of them, and those on port
-# paths (the first register behind each input and ahead of each output),
-# against the mean of all. Arrivals are the late rise at the clock pin,
-# taken as the worst over the corners that the session holds.
+# Clock arrival at a level's registers, by clock: all of them, and those
+# on port paths (the first register behind each input and ahead of each
+# output), against the mean of all. Arrivals are the late rise at the
+# clock pin, taken as the worst over the corners that the session holds.
 
+# {clock {pin arrival}} over the given register clock pins
 proc clock_arrivals {pins} {
   set found {}
   foreach pin $pins {
     if {[regexp {^(fakeram|mtt_slice)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} continue
-    dict set found [get_full_name $pin] $arrival
+    foreach clock [get_property $pin clocks] {
+      dict set found [get_full_name $clock] [get_full_name $pin] $arrival
+    }
   }
   return $found
 }
@@ -34,6 +37,14 @@ proc port_register_pins {} {
   return [lsort -unique $pins]
 }
 
+proc mean {arrivals} {
+  set total 0.0
+  foreach value [dict values $arrivals] {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [dict size $arrivals]}]
+}
+
 proc summary {name arrivals mean} {
   set values [dict values $arrivals]
   if {![llength $values]} {
@@ -50,24 +61,23 @@ proc port_clock_report {} {
   if {![dict size $all]} {
     error "no register has a clock arrival"
   }
-  set values [dict values $all]
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
-  }
-  set mean [expr {$total / [llength $values]}]
   set ports [clock_arrivals [port_register_pins]]
-  set lines [list "clock arrival at the registers (late rise, ps), mean [format %.1f $mean]"]
-  lappend lines [summary "all registers" $all $mean]
-  lappend lines [summary "port registers" $ports $mean]
-  set worst ""
-  dict for {pin arrival} $ports {
-    if {$worst eq "" || abs($arrival - $mean) > abs([dict get $ports $worst] - $mean)} {
-      set worst $pin
+  set lines {}
+  dict for {clock arrivals} $all {
+    set average [mean $arrivals]
+    lappend lines "clock $clock: arrival at the registers (late rise, ps), mean [format %.1f $average]"
+    lappend lines [summary "all registers" $arrivals $average]
+    set port_arrivals [expr {[dict exists $ports $clock] ? [dict get $ports $clock] : {}}]
+    lappend lines [summary "port registers" $port_arrivals $average]
+    set worst ""
+    dict for {pin arrival} $port_arrivals {
+      if {$worst eq "" || abs($arrival - $average) > abs([dict get $port_arrivals $worst] - $average)} {
+        set worst $pin
+      }
     }
-  }
-  if {$worst ne ""} {
-    lappend lines [format "farthest port register from the mean: %s at %.1f ps" $worst [dict get $ports $worst]]
+    if {$worst ne ""} {
+      lappend lines [format "farthest port register from the mean: %s at %.1f ps" $worst [dict get $port_arrivals $worst]]
+    }
   }
   return [join $lines "\n"]
 }

@@ -25,12 +25,12 @@ read_sdc [dict get $modes func]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The flow frees the test controls that the functional mode holds, so the
+# The flow frees the scan enable, which the functional mode holds, so the
 # scan input paths are timed beside the functional ones and get their hold
-# repair too. The controls change only between shift and capture, so their
-# own paths stay untimed, while repair still fixes their slew and load.
+# repair too. It changes only between shift and capture, so its own paths
+# stay untimed, while repair still fixes their slew and load.
 proc free_test_controls {} {
-  foreach port $::test_controls {
+  foreach port $::free_controls {
     unset_case_analysis [get_ports $port]
     set_false_path -from [get_ports $port]
   }

@@ -70,6 +70,16 @@ module top_reorder_buffer
   logic                 head_miss;
   logic                 load;
   logic                 response_free;
+  logic                 spare_valid;
+  logic [1:0]           spare_status;
+  logic [27:0]          spare_frame;
+  logic [1:0]           load_status;
+  logic [27:0]          load_frame;
+  logic                 load_push;
+  logic [43:0]          load_key;
+  logic                 spare_push;
+  logic [43:0]          spare_key;
+  logic                 response_move;
   logic [4:0]           bypass_take;
   logic                 rob_take;
   logic                 read_issue;
@@ -132,31 +142,61 @@ module top_reorder_buffer
 
   // A miss waits for room in the miss queue, and every later response
   // waits behind it. The room check is made for each stream head on its own,
-  // which keeps the bypass data mux off the pop path.
-  assign response_free = !rsp_valid || rsp_ready;
+  // which keeps the bypass data mux off the pop path. A result may leave
+  // whenever the spare register is empty, so rsp_ready, which arrives late in
+  // the cycle, reaches only the two response registers and not the pops.
+  assign response_free = !spare_valid;
   assign bypass_take = match & ~miss_blocked & {5{response_free}};
   assign rob_take = from_rob && response_free && !(!rob_word[44] && miss_enable && !miss_room);
   assign load = rob_take || bypass_take != '0;
+  assign load_status = head_miss ? STATUS_MISS : STATUS_HIT;
+  assign load_frame = selected_word[27:0] & {28{!head_miss}};
+  assign load_push = head_miss && miss_enable;
+  assign load_key = {selected_word[41:2], selected_word[43:42], selected_word[1:0]};
+  assign response_move = !rsp_valid || rsp_ready;
 
-  // response register
+  // Response register, and a spare that takes a result while the response
+  // is held. The spare is always the later of the two. A miss beat is sent
+  // as its response enters the response register, as without the spare, and
+  // its room was reserved when the merge took it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      rsp_valid <= load || (rsp_valid && !rsp_ready);
+      if (response_move) begin
+        rsp_valid <= load || spare_valid;
+        spare_valid <= 1'b0;
+      end else if (load) begin
+        spare_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      rsp_status <= head_miss ? STATUS_MISS : STATUS_HIT;
-      rsp_frame <= selected_word[27:0] & {28{!head_miss}};
+    if (response_move) begin
+      if (spare_valid) begin
+        rsp_status <= spare_status;
+        rsp_frame <= spare_frame;
+      end else if (load) begin
+        rsp_status <= load_status;
+        rsp_frame <= load_frame;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && rsp_valid && !rsp_ready) begin
+      spare_status <= load_status;
+      spare_frame <= load_frame;
+      spare_push <= load_push;
+      spare_key <= load_key;
     end
   end
 
   assign slot_retired = load;
-  assign miss_push = load && head_miss && miss_enable;
-  assign miss_key = {selected_word[41:2], selected_word[43:42], selected_word[1:0]};
+  assign miss_push = response_move && (spare_valid ? spare_push : load && load_push);
+  assign miss_key = spare_valid ? spare_key : load_key;
 
   // ROB writes: a head is chosen round robin and written in the next cycle.
   // A chosen stream is not chosen again at once, so its head cannot have

@@ -37,16 +37,12 @@ puts $handle "flat timing at $corner, func mode"
 puts $handle [port_clock_report]
 
 # Each slice copy's registers against the mean of the whole design
-set all [clock_arrivals [all_registers -clock_pins]]
-set total 0.0
-foreach value [dict values $all] {
-  set total [expr {$total + $value}]
-}
-set mean [expr {$total / [dict size $all]}]
-foreach slice [get_cells -filter "ref_name==mtt_slice"] {
-  set name [get_full_name $slice]
-  set inside [dict filter $all key "$name/*"]
-  puts $handle [summary "$name registers" $inside $mean]
+dict for {clock arrivals} [clock_arrivals [all_registers -clock_pins]] {
+  set average [mean $arrivals]
+  foreach slice [get_cells -filter "ref_name==mtt_slice"] {
+    set name [get_full_name $slice]
+    puts $handle [summary "$clock $name" [dict filter $arrivals key "$name/*"] $average]
+  }
 }
 close $handle
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report

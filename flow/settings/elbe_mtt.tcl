@@ -66,6 +66,9 @@ set pin_edges {
 # scan: the slices' chains pass through on scan bits 0 to 15
 set scan_chains {{clk 16} {clk 17} {clk 18} {ring_clk 19}}
 set test_controls {scan_en test_mode}
+# The flow frees the scan enable alone. Freed, test_mode puts the reset
+# inputs on the synchronisers' bypass and so on every ready output.
+set free_controls {scan_en}
 
 # power grid
 # Bumps feed wide M9 straps, a VDD and VSS pair under each bump column,

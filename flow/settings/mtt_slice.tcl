@@ -62,6 +62,7 @@ set pin_edges {
 # scan: one entry per chain, its clock and its scan port bit
 set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3}}
 set test_controls {scan_en}
+set free_controls {scan_en}
 
 # power grid
 set supply_pin_layer M6
