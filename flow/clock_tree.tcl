@@ -59,7 +59,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # sizes.
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/reports/4_cts_hold_before.txt
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_loss -max_buffer_percent 40
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

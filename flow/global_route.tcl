@@ -14,6 +14,18 @@ set_propagated_clock [all_clocks]
 # and M3 keep a fifth back and the upper layers, at about a quarter of
 # their use, a tenth.
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+
+# Signals stay off the hardened blocks. Their abstracts close M1 to M6,
+# and M7 over a block carries its supply straps alone, so global routing
+# gets no M7 capacity there and the detailed router follows its guides.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} continue
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    ord::dbu_to_microns $value
+  }] -layer [lindex $route_layers 1] -adjustment 1.0
+}
 set_global_routing_layer_adjustment M2-M3 0.2
 set_global_routing_layer_adjustment M4-[lindex $route_layers 1] 0.1
 global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
@@ -23,7 +35,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin [expr {$setup_margin / 2}] -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_loss -max_buffer_percent 40
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

@@ -48,10 +48,31 @@ def serpentine(flops, stripe):
     return sorted(flops, key=key)
 
 
+def by_gate(flops, stripe):
+    """Flops of one clock gate kept together, the gates in serpentine order
+    of their centres, so that few shift paths cross between branches of
+    the clock tree."""
+    groups = {}
+    for inst in flops:
+        groups.setdefault(inst.findITerm("CLK").getNet().getName(), []).append(inst)
+
+    def centre(group):
+        xs = [inst.getLocation()[0] for inst in group]
+        ys = [inst.getLocation()[1] for inst in group]
+        band = (sum(ys) // len(ys)) // stripe
+        x = sum(xs) // len(xs)
+        return (band, x if band % 2 == 0 else -x)
+    ordered = []
+    for group in sorted(groups.values(), key=centre):
+        ordered.extend(serpentine(group, stripe))
+    return ordered
+
+
 stripe = 20 * block.getRows()[0].getSite().getHeight()
+order = by_gate if settings.has("scan_by_gate") and settings.number("scan_by_gate") else serpentine
 report = []
 for clock, bits in chains.items():
-    flops = serpentine(domains.get(clock, []), stripe)
+    flops = order(domains.get(clock, []), stripe)
     if len(flops) < len(bits):
         raise SystemExit(f"{clock}: {len(flops)} scan flops for {len(bits)} chains")
 

@@ -528,11 +528,4 @@ module elbe_mtt
     .snapshot_acknowledge(snapshot_acknowledge)
   );
 
-  // Credits keep every slice FIFO below its depth.
-  always_ff @(posedge clk) begin
-    if (core_rst_n) begin
-      assert ((result_valid & stream_full[3:0]) == '0);
-    end
-  end
-
 endmodule

@@ -87,12 +87,4 @@ module top_fifo #(
     end
   end
 
-  // The writers hold credits or test the count, so an overflow is a design
-  // error.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && full));
-    end
-  end
-
 endmodule

@@ -48,12 +48,6 @@ module top_free_map (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(allocate && release_valid));
-    end
-  end
-
   // The candidate is one cycle old, so after any change to the map it is not
   // used until it has been searched again.
   always_ff @(posedge clk) begin

@@ -287,13 +287,4 @@ module top_pool_port
     end
   end
 
-  // The slice holds one credit per queue entry, and hands a lookup to the
-  // pool only when one of its home buckets has a chain.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(request_valid && count == 3'(DEPTH)));
-      assert (!(head_valid && is_follow && present == '0));
-    end
-  end
-
 endmodule

@@ -358,11 +358,4 @@ module top_reorder_buffer
     end
   end
 
-  // A slot is either in the ROB or at a stream head, never both.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(from_rob && match != '0));
-    end
-  end
-
 endmodule

@@ -34,10 +34,16 @@ slice_files=(-D slice_lef=$slice_views/mtt_slice.lef -D slice_gds=build/mtt_slic
   -D slice_lib_slow=$slice_views/mtt_slice_SS.lib -D slice_lib_typical=$slice_views/mtt_slice_TT.lib
   -D slice_lib_fast=$slice_views/mtt_slice_FF.lib)
 
+# RECORD=1 writes the figures into runs/signoff.csv, to be committed.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
 signoff_level() {
   local level=$1
   shift
-  signoff run "signoff/$level.toml" -j 4 "$@" > "build/logs/signoff-$level.log" 2>&1
+  signoff run "signoff/$level.toml" -j 4 "${record[@]}" "$@" > "build/logs/signoff-$level.log" 2>&1
   local status=$?
   grep -E "^(FAIL|ERROR|OPEN) |^SIGNOFF" "build/logs/signoff-$level.log" | head -n 60
   if ! grep -q "^SIGNOFF PASS" "build/logs/signoff-$level.log"; then

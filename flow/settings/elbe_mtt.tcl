@@ -64,7 +64,11 @@ set pin_edges {
 }
 
 # scan: the slices' chains pass through on scan bits 0 to 15
+# The top's chains keep each clock gate's flops together. In serpentine
+# order alone, shift paths between gated and free branches of the tree
+# took most of 7,964 hold buffers in a trial tree.
 set scan_chains {{clk 16} {clk 17} {clk 18} {ring_clk 19}}
+set scan_by_gate 1
 set test_controls {scan_en test_mode}
 # The flow frees the scan enable alone. Freed, test_mode puts the reset
 # inputs on the synchronisers' bypass and so on every ready output.
@@ -112,12 +116,16 @@ set port_buffers 1
 set setup_margin 50
 # Hold inside a block reads a few ps worse in flat timing than alone.
 set hold_margin 10
+# Hold repair may not cost setup here. Allowed to, it put 144 ps delay
+# cells at the start of the insert adder (setup -154 ps after the tree).
+set hold_setup_loss {}
 set utilisation_ceiling 0.70
 set slvt_share_max 0.32
 
 # routing: M7 over the slices for power vias only, M8 and M9 for power
 set route_layers {M2 M7}
 set clock_layers {M2 M7}
+set route_threads 12
 
 # reports
 set report_corner SS

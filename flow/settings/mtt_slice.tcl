@@ -81,6 +81,7 @@ set port_buffers 0
 set setup_margin 50
 # Hold inside a block reads a few ps worse in flat timing than alone.
 set hold_margin 10
+set hold_setup_loss {-allow_setup_violations}
 set utilisation_ceiling 0.70
 set slvt_share_max 0.32
 
@@ -89,6 +90,7 @@ set slvt_share_max 0.32
 # pin channel detoured from 40 um to about 300 um at global routing.
 set route_layers {M2 M6}
 set clock_layers {M2 M6}
+set route_threads 8
 
 # reports
 set report_corner SS
