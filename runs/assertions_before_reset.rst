@@ -31,3 +31,16 @@ again on the changed RTL::
 
 Synthesis of the top changed by 35 cells, the assertions' own logic, so
 the top was built again from synthesis.
+
+The second whole run of ``mtt_slice`` then failed every gate-level run in
+the testbench itself, at the second cycle::
+
+    fail synth/test=workload: fails from seed1, seed2, ones: BENCH FAIL workload:
+      response (status 00 frame 673113f) with no request outstanding (cycle 2, 2000)
+
+The testbench judged the response and miss ports from time zero, when the
+response register may hold anything. It now judges them once the first
+reset has acted (the cycle in which it flushes its own state after reset).
+The gate-level bench of that run, rebuilt with the changed testbench from
+the run's own command files, passed all twelve tests from both random
+starts and from all ones (36 runs, ``BENCH PASS`` each).

@@ -221,6 +221,9 @@ module elbe_mtt_tb;
   longint core_reset_cycle = 0;
   longint core_release_cycle = 0;
   bit flush_done = 0;
+  // Outputs are judged once the first reset has acted. Before that, every
+  // register of the design may hold any value.
+  bit powered_up = 0;
 
   logic [31:0] control_value = CONTROL_DEFAULT;
   bit miss_enable_now = 1;
@@ -380,6 +383,7 @@ module elbe_mtt_tb;
     if (core_in_reset && !flush_done && cycle >= core_reset_cycle + 5) begin
       flush_core();
       flush_done = 1;
+      powered_up = 1;
       protocol_armed = 0;
     end
     if (flush_done && (core_in_reset || core_waiting_open)) begin
@@ -490,7 +494,7 @@ module elbe_mtt_tb;
     end else if (++response_stall == 8192) begin
       fail($sformatf("no response for 8192 cycles with %0d lookups outstanding", pending.size()));
     end
-    if (rsp_ready && sampled_rsp_valid === 1'b1) begin
+    if (powered_up && rsp_ready && sampled_rsp_valid === 1'b1) begin
       if (pending.size() == 0) begin
         fail($sformatf("response (status %b frame %07h) with no request outstanding", rsp_status, rsp_frame));
       end else begin
@@ -514,7 +518,7 @@ module elbe_mtt_tb;
     end
 
     // Miss port
-    if (miss_ready && sampled_miss_valid === 1'b1) begin
+    if (powered_up && miss_ready && sampled_miss_valid === 1'b1) begin
       bit matched;
       matched = 0;
       while (miss_expected.size() > 0 && !matched) begin
