@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack is in ps at the SS corner
 with 5% OCV and the specification's uncertainty; before the clock tree the
 clocks are ideal and the wires are placement estimates. "n/r" means the
-stage was not reached, so the figure does not exist yet.
+stage was not reached, so the figure does not exist yet, and "(s/o)" marks
+figures from a whole sign-off run on extracted parasitics, worst over
+modes and corners.
 
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================
 run                         stage reached WNS     TNS     hold     overflow  DRC   area             record
@@ -17,6 +19,13 @@ slice, 24-entry tracker     detailed      +45     0       n/r      n/r       n/r
 slice, first clock tree     clock tree    +53     0       -104 SS  n/r       n/r   core 132.4x118.8 slice_clock_tree_first.rst
 top, first placement        detailed      +19     0       +35.5    n/r       n/r   die 357.6x250.6  top_placement.rst
                             placement
+slice, SRAM clock buffers   clock tree    +66     0       +6.9 FF  n/r       n/r   core 132.4x118.8 slice_clock_tree_and_global_route.rst
+slice, first global route   global route  -790    n/a     -413 FF  0         n/r   core 132.4x118.8 slice_clock_tree_and_global_route.rst
+slice, clocks on M2-M6      global route  +33     0       +10 FF   0         n/r   core 132.4x118.8 slice_clock_tree_and_global_route.rst
+slice, first route          detailed      +17     0       +4.6     0         0     3,440 um2 cells  slice_signoff_first.rst
+                            route (s/o)
+top, trial clock tree       clock tree    -140    n/a     -17.5 FF n/r       n/r   die 357.6x250.6  response_spare_register.rst
+top, spare register         global route  +6.8    0       +10 FF   0         n/r   die 359.7x250.6  top_route_first.rst
 testbench on the RTL        simulation    n/a     n/a     n/a      n/a       n/a   n/a              bench_rtl.rst
 SRAM models, netlist sim    simulation    n/a     n/a     n/a      n/a       n/a   n/a              sram_output_and_netlist_sim.rst
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================
