@@ -21,15 +21,18 @@ foreach path [list $slice_run/layout/final.v $top_run/layout/final.v] {
 link_design elbe_mtt
 
 # parasitics, each slice copy from the slice's own extraction
-set spef_corner [dict get {SS slow TT typical FF fast} $corner]
-read_spef $top_run/parasitics/$spef_corner.spef
+read_spef $top_run/parasitics/$corner.spef
 foreach slice [get_cells -filter "ref_name==mtt_slice"] {
-  read_spef -path [get_full_name $slice] $slice_run/parasitics/$spef_corner.spef
+  read_spef -path [get_full_name $slice] $slice_run/parasitics/$corner.spef
 }
 
 set ::clock_tree_built 1
 read_sdc constraints/elbe_mtt.func.sdc
 set_propagated_clock [all_clocks]
+
+# The slices' SRAMs get the same typical-view derate as in the slice's SDC.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap name $slice_macros { string cat */$name }]]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap name $slice_macros { string cat */$name }]]
 
 source flow/clock_report.tcl
 set handle [open $report w]

@@ -89,7 +89,9 @@ def read_power(path):
             watts = [float(value) for value in row[2:]]
         except ValueError:
             fail(f"{path}:{number}: not a number: {' '.join(row[2:])}")
-        if not all(0 <= value < float("inf") for value in watts):
+        # Liberty's internal power may be slightly negative on a cell;
+        # only the total must not be.
+        if not all(abs(value) < float("inf") for value in watts) or watts[-1] < 0:
             fail(f"{path}:{number}: power out of range: {' '.join(row[2:])}")
         if row[0] in table:
             fail(f"{path}:{number}: {row[0]} is listed twice")
