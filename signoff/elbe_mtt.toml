@@ -87,3 +87,14 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
+
+# The outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 359.747
+max = 359.749
+
+[[goal]]
+figure = "die_height_um"
+min = 250.583
+max = 250.585

@@ -58,3 +58,14 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 134.513
+max = 134.515
+
+[[goal]]
+figure = "die_height_um"
+min = 120.983
+max = 120.985
