@@ -3,24 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-tally() {
-  local name=$1
-  local status=$2
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "--- $name passed"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED (log: build/ci/$name.log)"
-    tail -n 40 "build/ci/$name.log"
-  fi
-}
+log_dir=build/ci
+mkdir -p $log_dir
+source scripts/tally.sh
 
 # short checks, in line
 for name in model fourstate; do
@@ -54,8 +39,4 @@ for index in "${!names[@]}"; do
   tally "${names[$index]}" "$status"
 done
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+tally_end

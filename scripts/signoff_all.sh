@@ -4,22 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/logs
-passed=0
-failed=0
-failures=()
-
-tally() {
-  if [ "$2" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "--- $1 passed"
-  else
-    failed=$((failed + 1))
-    failures+=("$1")
-    echo "--- $1 FAILED (log: build/logs/$1.log)"
-    tail -n 20 "build/logs/$1.log"
-  fi
-}
+log_dir=build/logs
+mkdir -p $log_dir
+source scripts/tally.sh
 
 run() {
   local name=$1
@@ -78,8 +65,4 @@ for corner in SS TT FF; do
     REPORT=build/elbe_mtt/reports/flat_timing_$corner.txt sta -no_init -threads 4 -exit scripts/flat_timing.tcl
 done
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+tally_end
