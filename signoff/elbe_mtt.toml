@@ -2,6 +2,9 @@
 # The bumps' feed points are generated with the committed bump map.
 include = ["signoff/elbe_mtt.limits.toml", "flow/bumps/elbe_mtt_sources.toml"]
 design = "designs/elbe_mtt.json"
+# About 45,000 cells and four hardened slices: every tool gets four times
+# its usual time.
+patience = 4
 
 # The routed slice's views and GDS, which make signoff gives with -D.
 # Left empty, as in CI's early run on the synthesised top, the slice
