@@ -69,3 +69,24 @@ from the slice (``assertions_before_reset.rst``). The other misses:
 Setup (+16.6 ps) and hold (+4.6 ps) pass in both modes at every corner,
 and so do the clock checks, including the port registers' spread around
 the mean arrival.
+
+With the assertions removed and the testbench mended, the same database
+was run again whole, with the misses above listed in ``signoff/pending``::
+
+    PASS  gatesim      24 of 24 items passed, 1002 s
+    PASS  drc          3 of 3 items passed, 1132 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN mtt_slice (not signed off): 27 passed; open: ir, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project checks on the same database:
+
+* ``python3 scripts/scan_shift.py mtt_slice --netlist build/mtt_slice/6_final.v``:
+  four chains of 1,095 flops, each measured at 1,095 and inverted, 4,380
+  scan flops in the netlist, ``SCAN PASS``.
+* ``make slice-check CHECK_DB=build/mtt_slice/6_final.odb``: every item
+  passes; 62.6% placed without fill, SLVT 489 of 21,164 cells (2.3%).
+* ``make slice-ir-static`` on the run's power table: 3.69 mV (0.528%) on
+  VDD and 3.64 mV (0.520%) on VSS at 1.25 times the workload's 36.2 mW,
+  against the slice's 0.5%, ``IR FAIL`` (estimate: SRAM power from the
+  specification's figures).

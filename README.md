@@ -9,36 +9,48 @@ engine. The table is a two-choice hash over four hardened slices
 holds the hash, crossbar, reorder buffer, overflow pool and register ring
 node, with 28 SRAMs in all. It is built for ASAP7 at 850 MHz.
 
-![Placed top level](doc/images/elbe_mtt_placed.png)
+![Routed top level](doc/images/elbe_mtt_final.png)
 
-The picture is the placed top level: the four slices at the corners, the
+The picture is the routed top level: the four slices at the corners, the
 spine with the two pool SRAMs and the ROB between them, and the M9/M8
 power straps fed from the bump map.
 
-**Status: not signed off.** The RTL, testbench, model, constraints and
-the flow through detailed placement exist at both levels, and every CI
-check passes. Clock trees, routing, GDS and a whole `signoff run` have not
-been run yet. The figures below come from commit `e61e557`, the last one
-that changed the design or the flow.
+**Status: not signed off.** Both levels now go from RTL to GDS with one
+command (`make signoff`), and a whole `signoff run` has been made on each.
+The misses stand in `signoff/pending`. Slice figures come from commit
+`b10c23a` (slice database built at `2439cfd`, whose flow stages for the
+slice are unchanged since); top figures from TOPCOMMIT.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.176 ns | worst setup slack after placement: slice +45 ps, top +19 ps (ideal clocks, 5% OCV, 35 ps uncertainty) | `make slice-place`, `make top-place` |
-| hold at FF | no violation | not analysed yet (no clock tree) | |
+| core clock at SS 0.63 V 100 C | 1.176 ns | slice: setup slack +16.6 ps, extracted, every mode and corner (sign-off); TOPSETUP | `signoff run` |
+| hold at FF | no violation | slice: +4.6 ps (sign-off); TOPHOLD | `signoff run` |
 | sustained lookups per cycle with 5% inserts | at least 1.0 | 1.0 | testbench run `workload` under `signoff` |
 | home-bucket hit latency | at most 14 cycles | 10 cycles | testbench run `workload` |
-| starting utilisation | 56% | slice 56.0%, top 55.8% over the spine | `make slice-check`, `make top-check` |
+| starting utilisation | 56% | slice 56.0%, top 54.7% over the spine (rounded to the block grid) | `make slice-check`, `make top-check` |
 | channels between slices | at most 10 um | 8.6 um | `make top-check` |
-| SLVT share | at most 32% of cells | slice 2.0%, top 5.3% | `make slice-check`, `make top-check` |
-| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | top grid at the floorplan: 1.98% VDD, 1.93% VSS (estimate: SRAM power from the per-macro figures); slice not analysed | `make top-ir` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice passes | `signoff run --only mutants` |
-| coverage | 90% lines and branches | passes at both levels | `signoff run --only coverage` |
-| slice size | 25,000 cells planned | 16,481 cells at `LOOKUPS_IN_FLIGHT` = 24 | `make slice-synth` |
-| top size | 15,000 planned, 30,000 locked | 30,877 cells at first synthesis (tracker at 16); 5,971 um2 of cells now | `make top-synth` |
+| SLVT share | at most 32% of cells | slice 2.3% (routed); TOPSLVT | `make slice-check`, `make top-check` |
+| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | slice 0.53% VDD, 0.52% VSS (its share 0.5%); TOPIR; all estimates, the SRAM power being the specification's figures | `make slice-ir-static`, `make top-ir-static` |
+| mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff run` (CI) |
+| coverage | 90% lines and branches | passes at both levels | `signoff run` (CI) |
+| slice size | 25,000 cells planned | 16,504 synthesised cells at `LOOKUPS_IN_FLIGHT` = 24 | `signoff run` |
+| top size | 15,000 planned, 30,000 locked | 39,723 synthesised cells, 1.32 times the locked figure (size bar 1.5) | `make top-synth` |
 
-The run records in `runs/` give the report lines behind each figure.
+The run records in `runs/` give the report lines behind each figure, and
+`runs/index.rst` lists every run.
+
+## RTL freeze
+
+The RTL is frozen as of commit `b10c23a`. After freeze an RTL change needs
+a reason from a report, a review or a failing test. The outlines follow
+from 56% starting utilisation of the synthesised cells and SRAMs:
+
+| level | core | die | derivation |
+|---|---|---|---|
+| `mtt_slice` | 132.354 x 118.800 um | 134.514 x 120.984 um | 440 rows (118.8 um) hold the 84 um SRAM row, its halo and a 34 um logic band; the width is (2,482.9 um2 of cells + 6,320.2 um2 of SRAMs) / 0.56 / 118.8 um, on the site grid; the die adds 1.08 um of margin and rounds the height so that the M4 tracks map onto themselves in mirrored copies |
+| `elbe_mtt` | spine 90.720 x 248.400 um | 359.748 x 250.584 um | two columns of slices with 8.616 um channels; the spine is (6,017.8 um2 of cells + 6,308.3 um2 of SRAMs) / 0.56 / 248.4 um, rounded up to the 2.16 um block grid (54.7%) |
 
 ## Layout of the repository
 
@@ -47,21 +59,22 @@ The run records in `runs/` give the report lines behind each figure.
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronisers behind wrappers |
 | `tb/` | self-checking top-level testbench and the SRAM simulation models |
 | `model/` | Python reference model (transaction level) |
-| `tests/` | model tests, four-state reset check, generated test inputs (`tests/cases/`) and planted faults |
+| `tests/` | model tests, four-state reset check, scan shift testbench, generated test inputs (`tests/cases/`) and planted faults |
 | `designs/` | design descriptions that `signoff` reads |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages, OpenDB scripts for floorplan, pins and scan, the bump map |
-| `scripts/` | project checks: floorplan and scan targets, floorplan IR, the CI runner |
-| `signoff/` | `signoff` configurations; the `*.limits.toml` files are the locked specification limits |
+| `flow/` | Yosys and OpenROAD stages, OpenDB scripts for floorplan, pins and scan, the bump map, the GDS stream |
+| `scripts/` | project checks: floorplan and scan targets, scan shift simulation, IR drop, flat timing, the CI and sign-off runners |
+| `signoff/` | `signoff` configurations, the open items (`pending`); the `*.limits.toml` files are the locked specification limits |
 | `doc/` | specification, interface, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the sign-off figures (`signoff.csv`) |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off tool;
-only its `SIGNOFF PASS` counts), OpenROAD, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+only its `SIGNOFF PASS` counts), OpenROAD (with OpenSTA as `sta`), Yosys
+with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`), Python 3 with pytest, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Building and testing
 
@@ -74,28 +87,44 @@ It runs the reference model's tests, the four-state reset simulation,
 and the flow's share (the slice through global placement, the early
 sign-off run on the placed slice and on the synthesised top, and the
 floorplan check on the placed slice), the last three side by side. It ends
-with a line `N passed, N failed` and took 8 minutes on a clean checkout
-(15 cores).
+with a line `N passed, N failed`.
 
-Single stages: `make slice-synth`, `make slice-place`, `make slice-cts`, `make slice-check`,
-`make slice-views`, `make top-synth`, `make top-place`, `make top-check`,
-`make top-ir`, `make top-early-placed`. Outputs go to `build/LEVEL/`, one
-database and picture per stage. `make readme-picture` renders the picture
-above.
+    make signoff
+
+rebuilds both levels from the RTL to GDS (the slice first, then its
+abstract, Liberty at SS, TT and FF, and the top on them), runs the whole
+`signoff run` on each, and then the project's own checks: the floorplan
+and scan targets on the final databases, the scan shift simulation through
+every chain of both final netlists, static IR drop per rail at 1.25 times
+the workload's power, and flat timing across the hierarchy at SS, TT and
+FF. It ends with a tally and takes about four hours on 15 cores, most of
+it in detailed routing. `RECORD=1 make signoff` also writes
+`runs/signoff.csv`.
+
+Single stages: `make slice-place`, `slice-cts`, `slice-route`,
+`slice-final`, `slice-views`, `slice-check`, `slice-ir-static`, and the
+same with `top-`. Outputs go to `build/LEVEL/`, one database and picture
+per stage. A stage is rebuilt when the content of what it reads changes
+(content stamps under `build/stamps`), not its date.
 
 ## Open items
 
-Nothing is listed in `signoff/pending` yet, because no whole sign-off run
-exists to list misses from. A first slice clock tree exists
-(`make slice-cts`, runs/slice_clock_tree_first.rst): setup holds, but the
-SRAMs arrive 200 ps after the flops and input-port hold misses by 104 ps
-at SS, so it is not a closed stage. Not done yet: the top's clock tree,
-clock tree closure, routing, GDS, views
-from the routed slice, hold analysis, extracted timing, a whole `signoff
-run` at either level, flat timing across the hierarchy, the scan shift
-simulation, the slice's own IR analysis and RTL freeze. Known weak points:
-the top is about twice its planned size; the top's global placement
-diverges and falls back to a snapshot before legalisation; `scan_en` is a
-long buffer chain after placement; make decides what to rebuild from file
-dates, not contents, so a fresh checkout over an old `build/` rebuilds
-every stage.
+The misses of the whole sign-off runs stand in `signoff/pending`, each
+with its figure:
+
+- Slice slew: 18 pins reach 342 ps at SS against 320 ps (routed database);
+  an ECO stage on the routed database is the fix that comes next.
+- Slice port buffers: `scan_out[0]` to `scan_out[2]` share the last
+  flop's output with logic, with no buffer of their own.
+- Slice IR drop: 0.42% against its 0.4% at the workload's power (0.53%
+  against 0.5% at 1.25 times, `make slice-ir-static`), an estimate since
+  the SRAM power is the specification's figure.
+TOPOPEN
+
+Weak points known from the runs: the clock trees balance the clock gates'
+branches coarsely (slice skew 95 ps, top 145 ps at global route), and the
+port registers spread from -62 to +73 ps around the mean at the top;
+detailed routing takes about 90 minutes a level; the duplicates tool lists
+the four SRAM models and wrappers, which are not folded. Scan, IR and flat
+timing are the project's own scripts, listed in `make signoff`, and each
+has been seen to fail on a planted fault or a bad input (runs/).
