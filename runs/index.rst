@@ -25,7 +25,8 @@ slice, clocks on M2-M6      global route  +33     0       +10 FF   0         n/r
 slice, first route          detailed      +17     0       +4.6     0         0     3,440 um2 cells  slice_signoff_first.rst
                             route (s/o)
 top, trial clock tree       clock tree    -140    n/a     -17.5 FF n/r       n/r   die 357.6x250.6  response_spare_register.rst
-top, spare register         global route  +6.8    0       +10 FF   0         n/r   die 359.7x250.6  top_route_first.rst
+top, by-gate scan chains    global route  +6.8    0       +10 FF   0         n/r   die 359.7x250.6  top_route_first.rst
+top, detailed route         not finished  n/r     n/r     n/r      0         n/r   die 359.7x250.6  top_route_first.rst
 testbench on the RTL        simulation    n/a     n/a     n/a      n/a       n/a   n/a              bench_rtl.rst
 SRAM models, netlist sim    simulation    n/a     n/a     n/a      n/a       n/a   n/a              sram_output_and_netlist_sim.rst
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

@@ -61,13 +61,13 @@ nine flops and was routed round the SRAM row::
 
 Two probes on the same tree, each judged at global route:
 
-==================================== ============ ============ ===========
-global route                         setup (SS)   hold         wire
-==================================== ============ ============ ===========
-clocks M4-M6, 0.25 on every layer    -790 ps      -413 ps FF   291 mm
-clocks M4-M6, 0.2 on M2-M3, 0.1 above -441 ps     -185 ps SS   n/a
-clocks M2-M6, 0.25 on every layer    -280 ps      -57 ps FF    n/a
-==================================== ============ ============ ===========
+====================================== ============ ============ ===========
+global route                           setup (SS)   hold         wire
+====================================== ============ ============ ===========
+clocks M4-M6, 0.25 on every layer      -790 ps      -413 ps FF   291 mm
+clocks M4-M6, 0.2 on M2-M3, 0.1 above  -441 ps      -185 ps SS   n/a
+clocks M2-M6, 0.25 on every layer      -280 ps      -57 ps FF    n/a
+====================================== ============ ============ ===========
 
 Both changes went into the stage together. With clocks on M2 to M6 and
 0.2/0.1 adjustments the route needed no extra iterations, and repair on the

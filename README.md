@@ -9,30 +9,35 @@ engine. The table is a two-choice hash over four hardened slices
 holds the hash, crossbar, reorder buffer, overflow pool and register ring
 node, with 28 SRAMs in all. It is built for ASAP7 at 850 MHz.
 
-![Routed top level](doc/images/elbe_mtt_final.png)
+![Top level after global routing](doc/images/elbe_mtt_placed.png)
 
-The picture is the routed top level: the four slices at the corners, the
-spine with the two pool SRAMs and the ROB between them, and the M9/M8
-power straps fed from the bump map.
+The picture is the top level after global routing: the four slices at the
+corners, and the spine with the two pool SRAMs and the ROB banks between
+them, its cells reaching into the channels between the slices.
 
-**Status: not signed off.** Both levels now go from RTL to GDS with one
-command (`make signoff`), and a whole `signoff run` has been made on each.
-The misses stand in `signoff/pending`. Slice figures come from commit
-`b10c23a` (slice database built at `2439cfd`, whose flow stages for the
-slice are unchanged since); top figures from TOPCOMMIT.
+**Status: not signed off.** Both levels go from RTL to GDS under make,
+and `make signoff` chains them with both sign-off runs and the project's
+checks; it has not yet been run end to end from a clean checkout. The
+slice is routed, streamed and has a whole `signoff run`, which is OPEN:
+27 checks pass, and its slew, scan-output buffer and IR misses stand in
+`signoff/pending`. The top has its clock tree and global route; its
+detailed routing, GDS, whole sign-off run and the flat timing run are not
+done yet. The RTL is frozen at `b10c23a`. Slice figures come from its
+database built with the flow of `2439cfd` (the slice's stages are
+unchanged since), top figures from `b10c23a`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.176 ns | slice: setup slack +16.6 ps, extracted, every mode and corner (sign-off); TOPSETUP | `signoff run` |
-| hold at FF | no violation | slice: +4.6 ps (sign-off); TOPHOLD | `signoff run` |
+| core clock at SS 0.63 V 100 C | 1.176 ns | slice: setup slack +16.6 ps, extracted, every mode and corner (sign-off); top +6.8 ps at global route (estimated parasitics, SS) | `signoff run` |
+| hold at FF | no violation | slice: +4.6 ps (sign-off); top +10.0 ps at global route (FF) | `signoff run` |
 | sustained lookups per cycle with 5% inserts | at least 1.0 | 1.0 | testbench run `workload` under `signoff` |
 | home-bucket hit latency | at most 14 cycles | 10 cycles | testbench run `workload` |
 | starting utilisation | 56% | slice 56.0%, top 54.7% over the spine (rounded to the block grid) | `make slice-check`, `make top-check` |
 | channels between slices | at most 10 um | 8.6 um | `make top-check` |
-| SLVT share | at most 32% of cells | slice 2.3% (routed); TOPSLVT | `make slice-check`, `make top-check` |
-| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | slice 0.53% VDD, 0.52% VSS (its share 0.5%); TOPIR; all estimates, the SRAM power being the specification's figures | `make slice-ir-static`, `make top-ir-static` |
+| SLVT share | at most 32% of cells | slice 2.3% (routed); top 3.1% (placed) | `make slice-check`, `make top-check` |
+| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | slice 0.53% VDD, 0.52% VSS (its share 0.5%); top not analysed at 1.25 times yet; all estimates, the SRAM power being the specification's figures | `make slice-ir-static`, `make top-ir-static` |
 | mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff run` (CI) |
 | coverage | 90% lines and branches | passes at both levels | `signoff run` (CI) |
 | slice size | 25,000 cells planned | 16,504 synthesised cells at `LOOKUPS_IN_FLIGHT` = 24 | `signoff run` |
@@ -97,9 +102,11 @@ abstract, Liberty at SS, TT and FF, and the top on them), runs the whole
 and scan targets on the final databases, the scan shift simulation through
 every chain of both final netlists, static IR drop per rail at 1.25 times
 the workload's power, and flat timing across the hierarchy at SS, TT and
-FF. It ends with a tally and takes about four hours on 15 cores, most of
-it in detailed routing. `RECORD=1 make signoff` also writes
-`runs/signoff.csv`.
+FF. It ends with a tally. It has not been run end to end yet; its stages
+took hours when run one by one, most of it in detailed routing (88 minutes
+for the slice with 8 threads, over 90 for the top with 12), and a whole
+sign-off run of the slice takes about 25 minutes. `RECORD=1 make signoff`
+also writes `runs/signoff.csv`.
 
 Single stages: `make slice-place`, `slice-cts`, `slice-route`,
 `slice-final`, `slice-views`, `slice-check`, `slice-ir-static`, and the
@@ -119,7 +126,12 @@ with its figure:
 - Slice IR drop: 0.42% against its 0.4% at the workload's power (0.53%
   against 0.5% at 1.25 times, `make slice-ir-static`), an estimate since
   the SRAM power is the specification's figure.
-TOPOPEN
+- Top: detailed routing, GDS, the whole sign-off run, flat timing, and
+  its scan shift and IR runs on the final netlist. At global route its
+  port registers spread from -62 to +73 ps around the mean arrival, likely
+  beyond sign-off's rule for ASAP7.
+- `make signoff` from a clean checkout, which is the one-command rebuild
+  of both levels.
 
 Weak points known from the runs: the clock trees balance the clock gates'
 branches coarsely (slice skew 95 ps, top 145 ps at global route), and the
