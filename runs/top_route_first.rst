@@ -60,8 +60,8 @@ gates' branches coarsely, as in the slice.
 
 Detailed routing with 12 threads left 22,041 violations after its first
 pass (37 minutes, 24 GB of memory), 4,103 after the second (42 minutes)
-and about 3,300 well into the third, with a whole sign-off run of the
-slice and a CI run beside it. It had not finished when this record was
+and 3,033 after the third (34 minutes), with a whole sign-off run of the
+slice and a CI run beside it for part of the time. It had not finished when this record was
 written, so the top has no GDS, sign-off run or flat timing yet. Most
 first-pass markers were end-of-line keep-out, spacing and shorts on M2 and
 M3 (6,303 eolKeepOut on M2 alone), as in the slice's pin channels.
