@@ -65,3 +65,20 @@ slice and a CI run beside it for part of the time. It had not finished when this
 written, so the top has no GDS, sign-off run or flat timing yet. Most
 first-pass markers were end-of-line keep-out, spacing and shorts on M2 and
 M3 (6,303 eolKeepOut on M2 alone), as in the slice's pin channels.
+
+The scan shift simulation ran on the top's netlist after global routing
+(written from ``5_1_global_route.odb``) with the slice's final netlist:
+``python3 scripts/scan_shift.py elbe_mtt --netlist ... --block-netlist
+build/mtt_slice/6_final.v``::
+
+    16  clk           3558      3558  direct    pass
+    17  clk           3558      3558  direct    pass
+    18  clk           3559      3559  inverted  pass
+    19  ring_clk       264       264  direct    pass
+    clk: 28195 scan flops in the netlist, chains add up to 28195: pass
+    ring_clk: 264 scan flops in the netlist, chains add up to 264: pass
+    SCAN PASS: 20 chains
+
+Chains 0 to 15, through the slices, measured 1,095 each. This is not the
+final netlist, which detailed routing does not change but which does not
+exist yet.
