@@ -57,7 +57,7 @@ define step
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts route final views ir ir-static bumps early check clean-level
+.PHONY: synth floorplan global-place place cts route eco final views ir ir-static bumps early check clean-level
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-views slice-ir-static slice-early slice-check
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-ir top-ir-static top-bumps top-early top-early-placed top-check
 .PHONY: ci ci-flow readme-picture signoff FORCE
@@ -124,7 +124,8 @@ global-place: floorplan $(OUT)/3_2_scan_chains.odb $(OUT)/3_1_global_place.png
 place: global-place $(OUT)/3_place.odb $(OUT)/3_3_repair.png $(OUT)/3_place.png
 cts: place $(OUT)/4_cts.odb $(OUT)/4_cts.png
 route: cts $(OUT)/5_2_route.odb $(OUT)/5_1_global_route.png $(OUT)/5_2_route.png
-final: route $(OUT)/6_final.gds $(OUT)/6_final.png
+eco: route $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.png
+final: eco $(OUT)/6_final.gds $(OUT)/6_final.png
 
 # synthesis
 $(OUT)/1_synth.v: $(call stamp,flow/synth.tcl) $(FLOW) $(RTL_$(LEVEL))
@@ -170,9 +171,14 @@ $(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb $(call stamp,flow/global_route.tcl
 $(OUT)/5_2_route.odb: $(OUT)/5_1_global_route.odb $(call stamp,flow/detail_route.tcl) $(FLOW)
 	$(call step,5_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
+# ECO on the routed database: port buffers, slew and any timing miss on
+# the extracted wires, routed again incrementally
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(call stamp,flow/eco.tcl) $(FLOW) $(TIMING)
+	$(call step,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
 # The final database, netlist, DEF and parasitics, timed at each corner,
 # then the stream with the kit's cells and any block's GDS.
-$(OUT)/6_final.odb: $(OUT)/5_2_route.odb $(call stamp,flow/final.tcl) $(FLOW) $(TIMING) $(REPORT)
+$(OUT)/6_final.odb: $(OUT)/5_3_eco.odb $(call stamp,flow/final.tcl) $(FLOW) $(TIMING) $(REPORT)
 	$(call step,6_final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_final.gds: $(OUT)/6_final.odb $(call stamp,flow/gds.py) $(GDS_$(LEVEL))

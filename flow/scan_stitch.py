@@ -68,6 +68,7 @@ def by_gate(flops, stripe):
     return ordered
 
 
+port_buffer = block.getDataBase().findMaster("BUFx4_ASAP7_75t_R")
 stripe = 20 * block.getRows()[0].getSite().getHeight()
 order = by_gate if settings.has("scan_by_gate") and settings.number("scan_by_gate") else serpentine
 report = []
@@ -93,8 +94,18 @@ for clock, bits in chains.items():
                 previous = odb.dbNet_create(block, f"{inst.getName()}_scan")
                 inst.findITerm("QN").connect(previous)
 
-        # The RTL ties the scan outputs low until the chains exist.
+        # The RTL ties the scan outputs low until the chains exist. Where the
+        # last flop also feeds logic and the flow buffers no ports, the
+        # scan output gets a buffer of its own beside that flop, since a
+        # port may not share its net with logic.
         scan_out.disconnect()
+        if len(previous.getITerms()) > 1 and not settings.number("port_buffers"):
+            buffer = odb.dbInst_create(block, port_buffer, f"scan_out_{bit}_buffer")
+            buffer.findITerm("A").connect(previous)
+            previous = odb.dbNet_create(block, f"scan_out_{bit}_port")
+            buffer.findITerm("Y").connect(previous)
+            buffer.setLocation(*part[-1].getLocation())
+            buffer.setPlacementStatus("PLACED")
         scan_out.connect(previous)
         if not old.getBTerms() and all(iterm.isOutputSignal() for iterm in old.getITerms()):
             for iterm in list(old.getITerms()):

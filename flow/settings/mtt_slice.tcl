@@ -65,10 +65,15 @@ set test_controls {scan_en}
 set free_controls {scan_en}
 
 # power grid
+# The M5 straps stand every 2.7 um. At 5.4 um the top rows of the SRAM pin
+# channels, 3.3 um from the last M6 strap, dropped 0.528% (VDD) at 1.25
+# times the workload's power against a share of 0.5%; at 2.7 um the same
+# placed slice dropped 0.220% (VDD) and 0.463% (VSS, at the clock root
+# buffers under the SRAM row), for 6% more of M5.
 set supply_pin_layer M6
 set grid_rails {M1 M2}
 set grid_straps {
-  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}

@@ -1,0 +1,134 @@
+# ECO on the routed database: the last electrical and timing misses, read
+# on the extracted wires, mended in place and routed again incrementally.
+#  - An output port that shares its driver's net with logic gets a buffer
+#    of its own (a scan chain's last flop also feeds the function logic).
+#  - repair_design with a slew margin, since repair at global route read
+#    slews up to 22 ps under the extracted ones at the slow corner.
+#  - Setup and hold repair, which acts only on a miss.
+# Only new and resized cells move, and only their nets lose their wires.
+source flow/setup.tcl
+read_db $out/5_2_route.odb
+set timing_corners {SS FF}
+source flow/load_timing.tcl
+set ::clock_tree_built 1
+read_sdc [dict get $modes func]
+free_test_controls
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, one rule set for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/reports/5_3_eco_before.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $out/reports/5_3_eco_before.spef
+}
+report_check_types -max_slew -max_capacitance -violators > $out/reports/5_3_eco_before.txt
+report_worst_slack -max -digits 1 >> $out/reports/5_3_eco_before.txt
+report_worst_slack -min -digits 1 >> $out/reports/5_3_eco_before.txt
+
+# Placement before the edits: master and location of every instance
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# An output port whose net reaches logic besides its driver gets a buffer
+# at the port. Clock and supply ports are left alone.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  if {[llength [$net getITerms]] < 2} continue
+  set name [$bterm getName]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+  puts "port buffer: $name"
+}
+puts "port buffers added: $port_buffers"
+global_connect
+
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0 {*}$hold_setup_loss -max_buffer_percent 5
+set_dont_use $dont_use_cells
+
+# New and resized cells are legalised around the others, which stay put.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] in {PLACED}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {[$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getLocation] ne $location && [lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
+  }
+}
+check_placement -verbose
+
+# Every net on a changed cell is routed again.
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed] cells new, resized or moved; [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $out/reports/5_3_eco_congestion.rpt
+
+# The detailed router routes every net that has guides, and the database
+# keeps the guides of the first route: with them, it laid a second route
+# over every existing one (355,673 violations a third of the way into a
+# trial). Only the nets routed again keep theirs, and the router leaves
+# the others' wires as they are.
+foreach net [$block getNets] {
+  if {![dict exists $rerouted [$net getName]]} {
+    $net clearGuides
+  }
+}
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+set_thread_count $route_threads
+detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -verbose 1
+check_antennas
+global_connect
+write_db $out/5_3_eco.odb
