@@ -161,7 +161,7 @@ $(OUT)/3_place.odb: $(OUT)/3_3_repair.odb $(call stamp,flow/detail_place.tcl) $(
 	$(call step,3_4_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 # clock tree, with setup and hold repair at the slow and the fast corner
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,flow/clock_tree.tcl) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,flow/clock_tree.tcl flow/port_clocks.tcl) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))
 	$(call step,4_cts,$(OPENROAD) flow/clock_tree.tcl)
 
 # routing

@@ -50,6 +50,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_report.tcl
 puts [port_clock_report]
+
+# Where the level sets a window, registers on port paths are brought
+# within it of the mean arrival: late gates lose their branch's root
+# buffer, early registers get a buffer of their own (flow/port_clocks.tcl).
+if {[info exists port_clock_window]} {
+  source flow/port_clocks.tcl
+  for {set round 1} {$round <= 3} {incr round} {
+    puts [balance_port_clocks $port_clock_window ICGx3_ASAP7_75t_R BUFx4_ASAP7_75t_R]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [port_clock_report]
+}
 repair_clock_nets
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

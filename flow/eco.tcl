@@ -34,7 +34,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-remove_fillers
 global_route -start_incremental
 
 # An output port whose net reaches logic besides its driver gets a buffer
@@ -76,7 +75,16 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] in {PLACED}} {
+  }
+}
+if {![llength $changed]} {
+  puts "ECO: nothing to change"
+  write_db $out/5_3_eco.odb
+  exit
+}
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }

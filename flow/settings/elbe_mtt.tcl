@@ -119,6 +119,11 @@ set hold_margin 10
 # Hold repair may not cost setup here. Allowed to, it put 144 ps delay
 # cells at the start of the insert adder (setup -154 ps after the tree).
 set hold_setup_loss {}
+# Registers on port paths are held within 40 ps of the mean clock arrival
+# after the tree (sign-off allows 5% of the period, 58.8 ps). On the
+# clock-tree database of the first pass, this took them from -74/+70 ps
+# to -38/+48 ps.
+set port_clock_window 40
 set utilisation_ceiling 0.70
 set slvt_share_max 0.32
 

@@ -1,0 +1,117 @@
+# Registers on port paths brought near the mean clock arrival after the
+# tree is built, since sign-off holds them within 5% of the period of it.
+#
+# The tree builder balances a clock gate's clock pin against the ungated
+# registers and builds the gate's branch below it, so registers behind a
+# gate come late by the gate and the branch (at the top, port registers
+# spread -74/+70 ps around the mean after the tree). A gate with late port
+# registers loses its branch's root buffer, whose loads the gate drives
+# itself, and takes a stronger cell. Port registers that are early get a
+# buffer of their own ahead of their clock pins. Arrivals are the late rise
+# at the corners that the session holds, on the wire estimates in force.
+
+source flow/clock_report.tcl
+
+proc output_pin {cell} {
+  return [get_pins -of_objects $cell -filter "direction==output"]
+}
+
+# The clock gate that a register's clock passes, through buffers only
+proc gate_of {pin} {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { return "" }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} { return $cell }
+    if {![string match BUF* $master]} { return "" }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+}
+
+# A buffer of the tree taken out: its loads join its input net.
+proc remove_clock_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+proc balance_port_clocks {window stronger_gate early_buffer} {
+  set all [clock_arrivals [all_registers -clock_pins]]
+  set ports [clock_arrivals [port_register_pins]]
+  set gates {}
+  set early {}
+  dict for {clock arrivals} $ports {
+    set average [mean [dict get $all $clock]]
+    dict for {name arrival} $arrivals {
+      if {$arrival > $average + $window} {
+        set gate [gate_of [get_pins $name]]
+        if {$gate ne ""} {
+          dict set gates [get_full_name $gate] $gate
+        }
+      } elseif {$arrival < $average - $window} {
+        set pin [get_pins $name]
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+
+  # late: the gate drives its branch's first level itself, with a stronger
+  # cell; in a later round, the buffer that feeds the gate alone goes too.
+  set block [ord::get_db_block]
+  set roots 0
+  set feeds 0
+  dict for {name gate} $gates {
+    set out [output_pin $gate]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction==input"]
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
+    set feed [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+    set feed_loads [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==input"]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+      remove_clock_buffer [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+      incr roots
+    } elseif {[llength $feed] == 1 && [llength $feed_loads] == 1
+              && [string match BUF* [get_property [get_cells -of_objects $feed] ref_name]]} {
+      remove_clock_buffer [sta::sta_to_db_inst [get_cells -of_objects $feed]]
+      incr feeds
+    }
+    [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $stronger_gate]
+  }
+
+  # early: a buffer ahead of the register clock pins on each leaf net,
+  # placed at their centre
+  set buffers 0
+  set master [[ord::get_db] findMaster $early_buffer]
+  dict for {net pins} $early {
+    set old_net [sta::sta_to_db_net [get_nets $net]]
+    set new_net [odb::dbNet_create $block "[$old_net getName]_port_[incr buffers]"]
+    $new_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master "port_clock_buffer_$buffers"]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $new_net
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+  }
+  return [format "port clocks: %d gates with late port registers (%d branch roots and %d feeding buffers taken out), %d early groups buffered (%d registers)" \
+    [dict size $gates] $roots $feeds $buffers [llength [concat {*}[dict values $early]]]]
+}
