@@ -61,7 +61,18 @@ foreach bterm [$block getBTerms] {
 puts "port buffers added: $port_buffers"
 global_connect
 
+# Test controls that the functional mode holds (test_mode at the top) get
+# no electrical repair while held, and the top's test_mode net reached
+# 535 ps of slew at global route. They are freed for repair_design alone.
+foreach port $test_controls {
+  if {$port in $free_controls} continue
+  unset_case_analysis [get_ports $port]
+  set_false_path -from [get_ports $port]
+}
 repair_design -slew_margin 10
+read_sdc [dict get $modes func]
+free_test_controls
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 0 {*}$hold_setup_loss -max_buffer_percent 5
