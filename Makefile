@@ -35,6 +35,8 @@ FLOORPLAN_elbe_mtt := flow/floorplan_spine.tcl
 MACROS_mtt_slice := flow/place_macros.py
 MACROS_elbe_mtt := flow/place_spine.py
 BUMPS_elbe_mtt := $(call stamp,flow/bumps/elbe_mtt.bumps)
+# The top's tree brings its port registers near the mean arrival.
+CTS_elbe_mtt := $(call stamp,flow/port_clocks.tcl)
 
 # The top places against the slice's abstract and builds its tree against
 # the slice's Liberty at each corner, all from the routed slice. The
@@ -161,7 +163,7 @@ $(OUT)/3_place.odb: $(OUT)/3_3_repair.odb $(call stamp,flow/detail_place.tcl) $(
 	$(call step,3_4_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 # clock tree, with setup and hold repair at the slow and the fast corner
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,flow/clock_tree.tcl flow/port_clocks.tcl) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,flow/clock_tree.tcl) $(CTS_$(LEVEL)) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))
 	$(call step,4_cts,$(OPENROAD) flow/clock_tree.tcl)
 
 # routing

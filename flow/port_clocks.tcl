@@ -46,6 +46,15 @@ proc remove_clock_buffer {inst} {
 }
 
 proc balance_port_clocks {window stronger_gate early_buffer} {
+  # The tree's own repairs move every arrival (about 100 ps earlier at the
+  # top, where a port register balanced before them ended 59 ps early), so
+  # they come first, once.
+  if {![info exists ::port_clocks_repaired]} {
+    set ::port_clocks_repaired 1
+    repair_clock_nets
+    repair_design
+    estimate_parasitics -placement
+  }
   set all [clock_arrivals [all_registers -clock_pins]]
   set ports [clock_arrivals [port_register_pins]]
   set gates {}
