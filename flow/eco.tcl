@@ -36,15 +36,19 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# An output port whose net reaches logic besides its driver gets a buffer
-# at the port. Clock and supply ports are left alone.
+# An output port whose net reaches logic besides its driver, or another
+# port, gets a buffer at the port. Synthesis merges equal registers, and the
+# slice's pool_req_mask[3:0] and pool_req_entry[3:0] came out of one
+# register on one net: at the top, whose netlist has them as separate
+# nets, sign-off's LVS read that as 16 shorts. Clock and supply ports are
+# left alone.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-  if {[llength [$net getITerms]] < 2} continue
+  if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] < 2} continue
   set name [$bterm getName]
   set port_net [odb::dbNet_create $block "${name}_port"]
   set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]

@@ -46,6 +46,44 @@ lib = { slow = "$slice_lib_slow", typical = "$slice_lib_typical", fast = "$slice
 
 # Scan is stitched after global placement and tested by its own shift
 # simulation, so function runs hold the shift enable low.
+# Clock-domain crossings between the core clock and the ring clock, and
+# the two asynchronous resets (specification, clocks and resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_registers.control_acknowledge", "u_core_registers.snapshot_request", "u_pool.sweep_active", "u_ring_node.control_request", "u_ring_node.snapshot_acknowledge"]
+reason = "the request and acknowledge flags of the control and snapshot handshakes and the sweep flag, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+reason = "the ring reset is asserted asynchronously and released through its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "the core reset is asserted asynchronously and released through its reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.u_snapshot.data_out"]
+to = ["u_ring_node.u_snapshot.data_out"]
+reason = "counter snapshot held in the core while the ring node loads it on the synchronised snapshot acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.control_held"]
+to = ["u_core_registers.full_hold", "u_core_registers.insert_limit", "u_core_registers.miss_enable"]
+reason = "control values held on the ring side while the core loads them on the synchronised control request"
+
+# The response port's status codes 10 and 11 are not used, so status
+# bit 1 is 0 in every response.
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[1]"]
+reason = "rsp_status codes 10 and 11 are not used (specification, response port): bit 1 is always 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
