@@ -97,6 +97,16 @@ if {![llength $changed]} {
   write_db $out/5_3_eco.odb
   exit
 }
+# The fillers are put back where they stood, but for those that a new or
+# moved cell now covers, and only the gaps left get new ones. Filled
+# afresh, the decap fillers' M1 met the existing wires: 600,970 violations
+# two thirds into a trial's first routing pass.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    lappend fillers [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 foreach inst [$block getInsts] {
   if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -147,7 +157,29 @@ foreach net [$block getNets] {
   }
 }
 
-filler_placement $fill_cells
+set covered [lmap inst $changed { $inst getBBox }]
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master location orient
+  lassign $location x y
+  set x2 [expr {$x + [$master getWidth]}]
+  set y2 [expr {$y + [$master getHeight]}]
+  set free 1
+  foreach box $covered {
+    if {$x < [$box xMax] && [$box xMin] < $x2 && $y < [$box yMax] && [$box yMin] < $y2} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+filler_placement -prefix ECO_FILLER_ $fill_cells
+puts "ECO: [llength $fillers] fillers before, $restored put back, the gaps filled anew"
 check_placement -verbose
 global_connect
 set_thread_count $route_threads
