@@ -74,9 +74,39 @@ proc balance_port_clocks {window stronger_gate early_buffer} {
     }
   }
 
+  # early: a buffer ahead of the register clock pins on each leaf net,
+  # placed at their centre
+  set block [ord::get_db_block]
+  set buffers 0
+  set master [[ord::get_db] findMaster $early_buffer]
+  dict for {net pins} $early {
+    # the register pins' own net in the database
+    set old_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    # names count over all rounds, since a name taken makes no object
+    incr buffers
+    set index [incr ::port_clock_buffers]
+    set new_net [odb::dbNet_create $block "[$old_net getName]_port_$index"]
+    $new_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master "port_clock_buffer_$index"]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $new_net
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+  }
+
   # late: the gate drives its branch's first level itself, with a stronger
   # cell; in a later round, the buffer that feeds the gate alone goes too.
-  set block [ord::get_db_block]
   set roots 0
   set feeds 0
   dict for {name gate} $gates {
@@ -96,31 +126,6 @@ proc balance_port_clocks {window stronger_gate early_buffer} {
     [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $stronger_gate]
   }
 
-  # early: a buffer ahead of the register clock pins on each leaf net,
-  # placed at their centre
-  set buffers 0
-  set master [[ord::get_db] findMaster $early_buffer]
-  dict for {net pins} $early {
-    set old_net [sta::sta_to_db_net [get_nets $net]]
-    set new_net [odb::dbNet_create $block "[$old_net getName]_port_[incr buffers]"]
-    $new_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master "port_clock_buffer_$buffers"]
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $new_net
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    [$buffer findITerm A] connect $old_net
-    [$buffer findITerm Y] connect $new_net
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $buffer setPlacementStatus PLACED
-  }
   return [format "port clocks: %d gates with late port registers (%d branch roots and %d feeding buffers taken out), %d early groups buffered (%d registers)" \
     [dict size $gates] $roots $feeds $buffers [llength [concat {*}[dict values $early]]]]
 }

@@ -26,7 +26,12 @@ slice, first route          detailed      +17     0       +4.6     0         0  
                             route (s/o)
 top, trial clock tree       clock tree    -140    n/a     -17.5 FF n/r       n/r   die 357.6x250.6  response_spare_register.rst
 top, by-gate scan chains    global route  +6.8    0       +10 FF   0         n/r   die 359.7x250.6  top_route_first.rst
-top, detailed route         not finished  n/r     n/r     n/r      0         n/r   die 359.7x250.6  top_route_first.rst
+top, detailed route         detailed      n/r     n/r     n/r      0         n/r   die 359.7x250.6  top_route_first.rst
+                            route
+top, first sign-off         final (s/o)   +10.2   0       -0.5 SS  0         12    7,504 um2 cells  top_signoff_first.rst
+                                                          (shift)
+top, port clock balancing   clock tree    n/a     n/a     n/a      n/r       n/r   die 359.7x250.6  top_port_clocks.rst
+slice, denser M5 grid       final (IR)    n/a     n/a     n/a      n/a       n/a   core 132.4x118.8 slice_eco_grid.rst
 testbench on the RTL        simulation    n/a     n/a     n/a      n/a       n/a   n/a              bench_rtl.rst
 SRAM models, netlist sim    simulation    n/a     n/a     n/a      n/a       n/a   n/a              sram_output_and_netlist_sim.rst
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

@@ -58,13 +58,31 @@ rule for ASAP7 is 5% of the period (59 ps) or 30 ps, so this is likely a
 miss once the top is signed off; the tree builder balances the clock
 gates' branches coarsely, as in the slice.
 
-Detailed routing with 12 threads left 22,041 violations after its first
-pass (37 minutes, 24 GB of memory), 4,103 after the second (42 minutes)
-and 3,033 after the third (34 minutes), with a whole sign-off run of the
-slice and a CI run beside it for part of the time. It had not finished when this record was
-written, so the top has no GDS, sign-off run or flat timing yet. Most
-first-pass markers were end-of-line keep-out, spacing and shorts on M2 and
-M3 (6,303 eolKeepOut on M2 alone), as in the slice's pin channels.
+Detailed routing with 12 threads was stopped in its fourth pass at 3,033
+violations when the first attempt ended. It was run again from the same
+global route (``make LEVEL=elbe_mtt route``, same database, same thread
+count) and repeated the first attempt's counts pass for pass, then went on
+(``build/elbe_mtt/logs/5_2_detail_route.log``; a slice rebuild and trial
+runs shared the machine at lower priority)::
+
+    [INFO DRT-0199]   Number of violations = 22041.   48 min
+    [INFO DRT-0199]   Number of violations = 4103.    44 min
+    [INFO DRT-0199]   Number of violations = 3033.    34 min
+    [INFO DRT-0199]   Number of violations = 240.     32 min
+    [INFO DRT-0199]   Number of violations = 69.      14 min
+    [INFO DRT-0199]   Number of violations = 12.      31 min (guides tiles, about one core busy)
+    [INFO DRT-0199]   Number of violations = 12.       4 min (guides tiles)
+    [INFO DRT-0199]   Number of violations = 2.     26 min (stubborn tiles)
+    [INFO DRT-0199]   Number of violations = 2.      under 1 min each, three passes
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 33:25:31, elapsed time = 03:54:19, memory = 23076.47 (MB), peak = 27303.25 (MB)
+    Total wire length = 448545 um.
+    Total number of vias = 539889.
+    [INFO ANT-0002] Found 0 net violations.
+
+Most first-pass markers were end-of-line keep-out, spacing and shorts on M2
+and M3 (6,303 eolKeepOut on M2 alone), as in the slice's pin channels. The
+last passes work on a handful of tiles with one thread busy.
 
 The scan shift simulation ran on the top's netlist after global routing
 (written from ``5_1_global_route.odb``) with the slice's final netlist:

@@ -9,39 +9,55 @@ engine. The table is a two-choice hash over four hardened slices
 holds the hash, crossbar, reorder buffer, overflow pool and register ring
 node, with 28 SRAMs in all. It is built for ASAP7 at 850 MHz.
 
-![Top level after global routing](doc/images/elbe_mtt_placed.png)
+![Top level, routed](doc/images/elbe_mtt_final.png)
 
-The picture is the top level after global routing: the four slices at the
+The picture is the routed top of the first pass: the four slices at the
 corners, and the spine with the two pool SRAMs and the ROB banks between
-them, its cells reaching into the channels between the slices.
+them, its routing reaching into the channel between the slices.
 
 **Status: not signed off.** Both levels go from RTL to GDS under make,
 and `make signoff` chains them with both sign-off runs and the project's
-checks; it has not yet been run end to end from a clean checkout. The
-slice is routed, streamed and has a whole `signoff run`, which is OPEN:
-27 checks pass, and its slew, scan-output buffer and IR misses stand in
-`signoff/pending`. The top has its clock tree and global route; its
-detailed routing, GDS, whole sign-off run and the flat timing run are not
-done yet. The RTL is frozen at `b10c23a`. Slice figures come from its
-database built with the flow of `2439cfd` (the slice's stages are
-unchanged since), top figures from `b10c23a`.
+checks; it has not yet been run end to end. The first pass is complete at
+both levels, built stage by stage:
+
+- The slice, routed and streamed with the flow of `2439cfd`: whole
+  `signoff run` OPEN, 27 checks pass; its slew, scan-output buffer and IR
+  misses stand in `signoff/pending` (`runs/slice_signoff_first.rst`).
+- The top on that slice, with the flow of `b10c23a` to detailed routing
+  (0 router violations after 3 h 54 min with 12 threads) and the scripts
+  of `8931b20` after it, without the ECO stage: whole `signoff run` FAIL,
+  22 checks pass (setup +10.2 ps, IR 1.57%, power 180.6 mW, gate-level
+  simulation, mutants, coverage); the misses are in `signoff/pending` and
+  `runs/top_signoff_first.rst`.
+
+Since that pass the flow has an ECO stage after detailed routing (port
+buffers, including ports that share a net; slew repair, with held test
+controls freed; timing repair on a miss), scan-output buffers, slice M5
+straps every 2.7 um, and port-register balancing in the top's clock tree.
+A clean checkout was rebuilding the slice with them (`make slice-final
+slice-views`) when these figures were written: from the floorplan to
+detailed routing (0 violations after 2 h 56 min) with the flow of
+`958e4e0`, and its ECO stage, with the scripts of `ef838be`, in its
+routing pass (21 cells new or resized, 36 nets to route again); it has no
+final database or sign-off run yet. The RTL is frozen at `b10c23a`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.176 ns | slice: setup slack +16.6 ps, extracted, every mode and corner (sign-off); top +6.8 ps at global route (estimated parasitics, SS) | `signoff run` |
-| hold at FF | no violation | slice: +4.6 ps (sign-off); top +10.0 ps at global route (FF) | `signoff run` |
+| core clock at SS 0.63 V 100 C | 1.176 ns | slice: setup slack +16.6 ps, extracted, every mode and corner (sign-off); top: +10.2 ps (sign-off, first pass) | `signoff run` |
+| hold at FF | no violation | slice: +4.6 ps (sign-off); top: -0.47 ps in the shift mode at SS, one endpoint (rst_n to the reset synchroniser), func passes (sign-off) | `signoff run` |
 | sustained lookups per cycle with 5% inserts | at least 1.0 | 1.0 | testbench run `workload` under `signoff` |
 | home-bucket hit latency | at most 14 cycles | 10 cycles | testbench run `workload` |
-| starting utilisation | 56% | slice 56.0%, top 54.7% over the spine (rounded to the block grid) | `make slice-check`, `make top-check` |
-| channels between slices | at most 10 um | 8.6 um | `make top-check` |
-| SLVT share | at most 32% of cells | slice 2.3% (routed); top 3.1% (placed) | `make slice-check`, `make top-check` |
-| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | slice 0.53% VDD, 0.52% VSS (its share 0.5%); top not analysed at 1.25 times yet; all estimates, the SRAM power being the specification's figures | `make slice-ir-static`, `make top-ir-static` |
-| mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff run` (CI) |
-| coverage | 90% lines and branches | passes at both levels | `signoff run` (CI) |
+| starting utilisation | 56% | slice 56.0%, top 54.7% over the spine (rounded to the block grid) | `make slice-check`, `scripts/check_floorplan.py` on the final top |
+| channels between slices | at most 10 um | 8.6 um; on the final top 3 logic cells stand in the channels (check fails) | `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | slice 2.3%, top 3.5% (routed) | `make slice-check`, `scripts/check_floorplan.py` |
+| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | slice 0.53% VDD, 0.52% VSS (over its 0.5% share); top 1.97% VDD, 1.80% VSS, with the slice 2.50% and 2.32% (pass); sign-off at the workload's power: top 1.57%; all estimates, the SRAM power being the specification's figures | `scripts/ir_static.py` |
+| power | | top 180.6 mW on the workload at TT, the slices at 36.2 mW each (sign-off) | `signoff run` |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% / 95%, top 96.7% / 100% | `signoff run` (CI) |
+| coverage | 90% lines and branches | slice 100% / 98.7%, top 100% / 99.4% | `signoff run` (CI) |
 | slice size | 25,000 cells planned | 16,504 synthesised cells at `LOOKUPS_IN_FLIGHT` = 24 | `signoff run` |
-| top size | 15,000 planned, 30,000 locked | 39,723 synthesised cells, 1.32 times the locked figure (size bar 1.5) | `make top-synth` |
+| top size | 15,000 planned, 30,000 locked | 39,715 synthesised cells, 1.32 times the locked figure (size bar 1.5) | `signoff run` |
 
 The run records in `runs/` give the report lines behind each figure, and
 `runs/index.rst` lists every run.
@@ -103,9 +119,9 @@ and scan targets on the final databases, the scan shift simulation through
 every chain of both final netlists, static IR drop per rail at 1.25 times
 the workload's power, and flat timing across the hierarchy at SS, TT and
 FF. It ends with a tally. It has not been run end to end yet; its stages
-took hours when run one by one, most of it in detailed routing (88 minutes
-for the slice with 8 threads, over 90 for the top with 12), and a whole
-sign-off run of the slice takes about 25 minutes. `RECORD=1 make signoff`
+took hours when run one by one, most of it in detailed routing (88 and
+176 minutes for the slice with 8 threads, 234 for the top with 12), and
+the top's whole sign-off run took 48 minutes with `-j 8`. `RECORD=1 make signoff`
 also writes `runs/signoff.csv`.
 
 Single stages: `make slice-place`, `slice-cts`, `slice-route`,
@@ -117,26 +133,47 @@ per stage. A stage is rebuilt when the content of what it reads changes
 ## Open items
 
 The misses of the whole sign-off runs stand in `signoff/pending`, each
-with its figure:
+with its figure. From the first pass:
 
-- Slice slew: 18 pins reach 342 ps at SS against 320 ps (routed database);
-  an ECO stage on the routed database is the fix that comes next.
-- Slice port buffers: `scan_out[0]` to `scan_out[2]` share the last
-  flop's output with logic, with no buffer of their own.
-- Slice IR drop: 0.42% against its 0.4% at the workload's power (0.53%
-  against 0.5% at 1.25 times, `make slice-ir-static`), an estimate since
-  the SRAM power is the specification's figure.
-- Top: detailed routing, GDS, the whole sign-off run, flat timing, and
-  its scan shift and IR runs on the final netlist. At global route its
-  port registers spread from -62 to +73 ps around the mean arrival, likely
-  beyond sign-off's rule for ASAP7.
-- `make signoff` from a clean checkout, which is the one-command rebuild
-  of both levels.
+- Slice (flow of `2439cfd`): slew (18 pins at up to 342 ps against 320
+  ps at SS), scan-output buffers (`scan_out[0..2]`), IR drop (0.42%
+  against 0.4%, estimate). The flow answers each now (ECO stage,
+  scan-output buffers at stitching, M5 straps every 2.7 um); a slice built
+  with them has not been signed off yet.
+- Top: DRC (12 markers of M9.W.5: the 15 um M9 bump straps exceed the
+  deck's 2 um maximum width); LVS (16 shorts between each slice's
+  `pool_req_mask[3:0]` and `pool_req_entry[3:0]`, which synthesis merged
+  into one net inside the slice); port skew 65.2 ps against 58.8 ps;
+  slews (63 pins at SS, worst 390 ps on the `test_mode` net) and a
+  -0.47 ps hold miss in the shift mode, for the ECO stage that was not run
+  on this top; `levels` (the slice is OPEN). Structure and crossings
+  failed in that run and pass with the configuration's new `[[allow]]`
+  and `[[crossing]]` entries in a run of those two checks alone.
+- The project's floorplan check on the final top: M4 wires of the top
+  inside slice outlines (not yet looked at), and 3 logic cells in the
+  channels between slices.
+- Flat timing across the hierarchy (`scripts/flat_timing.tcl`, the first
+  pass's final netlists and SPEF, SS, TT, FF): setup -24.5 ps at SS on a
+  scan-input path through the slice's shift-mode hold cells, and hold
+  misses from -31.0 ps (SS) to -5.5 ps (FF) from each slice's merged
+  `pool_req_entry[0..3]` into the top's pool queue
+  (`runs/top_signoff_first.rst`).
+- `make signoff` end to end, the one-command rebuild of both levels.
+  Detailed routing alone took 2 h 56 min for the rebuilt slice (8
+  threads, beside other runs) and 3 h 54 min for the top (12 threads), so
+  the whole chain is longer than the time a single run may take here, and
+  the slow detailed routing is the next thing to find the cause of.
+- The M9 straps: they are to become groups of straps of 2 um at most,
+  with the floorplan IR (`make top-ir`) run again, since the 15 um width
+  was chosen for IR.
 
 Weak points known from the runs: the clock trees balance the clock gates'
-branches coarsely (slice skew 95 ps, top 145 ps at global route), and the
-port registers spread from -62 to +73 ps around the mean at the top;
-detailed routing takes about 90 minutes a level; the duplicates tool lists
-the four SRAM models and wrappers, which are not folded. Scan, IR and flat
-timing are the project's own scripts, listed in `make signoff`, and each
-has been seen to fail on a planted fault or a bad input (runs/).
+branches coarsely (slice skew 78 ps, top 134 ps at sign-off); the ECO
+stage's incremental routing pass still sweeps the whole die (57 minutes
+on 3 threads for four nets in a trial on the slice, ending its first pass
+with 200 violations); the duplicates tool lists the four SRAM models and
+wrappers, the ECO stage's timing set-up against global routing's and its
+port buffer against the clock tree's SRAM pin buffer, none folded, since
+folding the last two would change the slice's stage scripts. Scan, IR and
+flat timing are the project's own scripts, listed in `make signoff`, and
+each has been seen to fail on a planted fault or a bad input (runs/).
