@@ -178,8 +178,61 @@ foreach filler $fillers {
   $inst setPlacementStatus PLACED
   incr restored
 }
-filler_placement -prefix ECO_FILLER_ $fill_cells
-puts "ECO: [llength $fillers] fillers before, $restored put back, the gaps filled anew"
+# The gaps left: filler_placement takes fillers for free sites and would
+# fill over the ones put back, so each row's free stretches get the
+# widest fillers that fit, in the row's orientation.
+set fill_masters [lsort -decreasing -integer -index 0 [lmap name $fill_cells {
+  set master [[ord::get_db] findMaster $name]
+  list [$master getWidth] $master
+}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_bottoms [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  foreach bottom $row_bottoms {
+    if {$bottom >= [$box yMax]} break
+    if {$bottom + $row_height > [$box yMin]} {
+      dict lappend taken $bottom [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+  set x0 [$box xMin]
+  set xmax [$box xMax]
+  set site_width [[$row getSite] getWidth]
+  set x $x0
+  foreach span [lsort -integer -index 0 [concat $spans [list [list $xmax $xmax]]]] {
+    lassign $span x1 x2
+    set x1 [expr {min($x1, $xmax)}]
+    while {$x < $x1} {
+      set placed 0
+      foreach entry $fill_masters {
+        lassign $entry width master
+        if {$x + $width <= $x1} {
+          set inst [odb::dbInst_create $block $master "ECO_FILLER_[incr added]"]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr x $width
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} break
+    }
+    if {$x2 > $x} {
+      set x [expr {$x0 + (($x2 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+    }
+    if {$x >= $xmax} break
+  }
+}
+puts "ECO: [llength $fillers] fillers before, $restored put back, $added new in the gaps"
 check_placement -verbose
 global_connect
 set_thread_count $route_threads
