@@ -74,3 +74,37 @@ violations, 136 of them M2 spacing, against none in the database it read;
 whether the router's later passes clear them is seen in the rebuilt
 slice's own ECO stage. A pass over the whole slice took 57 minutes with 3
 threads on a loaded machine.
+
+The rebuilt slice's own ECO stage
+---------------------------------
+
+A clean checkout rebuilt the slice with these changes (``make
+slice-final slice-views``; the flow of ``958e4e0`` to detailed routing,
+which ended at 0 violations after 2 h 56 min on 8 threads, beside other
+runs). Its ECO stage found 8 port buffers to add (``pool_req_entry[0..3]``
+and ``pool_req_mask[0..3]``, one net each pair, see
+``top_signoff_first.rst``; the scan outputs now have theirs from
+stitching) and 17 slew nets (11 buffers), 21 cells and 36 nets in all.
+
+- With fillers removed and filled afresh (``ef838be`` and before), the
+  routing pass stood at 600,970 violations two thirds of the way through:
+  the new decap fillers' M1 met the existing wires. It was stopped.
+- Putting the fillers back and filling the rest with ``filler_placement``
+  filled over the ones put back (DPL-0033, 431 overlaps).
+- The stage now puts back every filler that no new or moved cell covers
+  (34,316 of 34,346) and fills each row's free stretches itself (34 new
+  fillers); the placement check is clean (``d9af88e``). Its routing pass
+  ran from the same routed database in a trial folder
+  (``build/exp/eco_test``) and stood at 369,463 violations from 30% to
+  50% of its first pass, as the run that filled afresh had (369,392 at
+  40%); it was stopped. The fillers are therefore not the cause, or not
+  the only one.
+
+So the ECO stage's routing does not work yet. The one trial that routed
+only its nets (200 violations after the first pass) read the routed
+database, removed four nets' wires and cleared the other guides, with no
+extraction, repair, global routing, filler or placement step in the
+session. Which of those steps makes the router lay 369,000 violations is
+the next thing to find, step by step against that trial. Until then a
+level's final database comes from an ECO stage that breaks its routing,
+and the flow's ``make final`` must not be trusted past detailed routing.

@@ -37,9 +37,12 @@ straps every 2.7 um, and port-register balancing in the top's clock tree.
 A clean checkout was rebuilding the slice with them (`make slice-final
 slice-views`) when these figures were written: from the floorplan to
 detailed routing (0 violations after 2 h 56 min) with the flow of
-`958e4e0`, and its ECO stage, with the scripts of `ef838be`, in its
-routing pass (21 cells new or resized, 36 nets to route again); it has no
-final database or sign-off run yet. The RTL is frozen at `b10c23a`.
+`958e4e0`. Its ECO stage (21 cells new or resized, 36 nets to route
+again) does not route yet: its routing pass stood at about 369,000
+violations in every variant tried (`runs/slice_eco_grid.rst`), so that
+slice has no final database or sign-off run, and `make final` is not to
+be trusted past detailed routing until the cause is found. The RTL is
+frozen at `b10c23a`.
 
 ## Targets and results
 
@@ -169,9 +172,9 @@ with its figure. From the first pass:
 
 Weak points known from the runs: the clock trees balance the clock gates'
 branches coarsely (slice skew 78 ps, top 134 ps at sign-off); the ECO
-stage's incremental routing pass still sweeps the whole die (57 minutes
-on 3 threads for four nets in a trial on the slice, ending its first pass
-with 200 violations); the duplicates tool lists the four SRAM models and
+stage's routing pass is broken (about 369,000 violations; see above), and
+even in the trial that worked it swept the whole die (57 minutes on 3
+threads for four nets, 200 violations after its first pass); the duplicates tool lists the four SRAM models and
 wrappers, the ECO stage's timing set-up against global routing's and its
 port buffer against the clock tree's SRAM pin buffer, none folded, since
 folding the last two would change the slice's stage scripts. Scan, IR and
