@@ -4,7 +4,7 @@ Top to GDS and its first whole sign-off
 The top of the first pass (flow of ``b10c23a``, on the slice routed with
 the flow of ``2439cfd``) was routed to 0 violations
 (``top_route_first.rst``). Its later stages ran one by one with the flow's
-scripts at ``8931b20``, not through make, since make would have rebuilt
+scripts at ``d0c9360`` (final database, GDS and the sign-off configuration of that commit), not through make, since make would have rebuilt
 the top from scan stitching, whose script had changed for the slice:
 
 - ECO (``5_3_eco``): **not run**. Its routing pass over the whole top was

@@ -25,7 +25,7 @@ both levels, built stage by stage:
   misses stand in `signoff/pending` (`runs/slice_signoff_first.rst`).
 - The top on that slice, with the flow of `b10c23a` to detailed routing
   (0 router violations after 3 h 54 min with 12 threads) and the scripts
-  of `8931b20` after it, without the ECO stage: whole `signoff run` FAIL,
+  of `d0c9360` after it, without the ECO stage: whole `signoff run` FAIL,
   22 checks pass (setup +10.2 ps, IR 1.57%, power 180.6 mW, gate-level
   simulation, mutants, coverage); the misses are in `signoff/pending` and
   `runs/top_signoff_first.rst`.
