@@ -76,6 +76,92 @@ foreach port $test_controls {
   set_false_path -from [get_ports $port]
 }
 repair_design -slew_margin 10
+
+# repair_design judges its moves on estimated wires, and with none made
+# here on wire-load models, which give no wire at all: on the slice it
+# left net2188 (a BUFx2 with six loads over 55 um, 32 fF of extracted
+# wire) at 337.9 ps against 320. Each buffer whose net still exceeds the
+# limit on the extracted wires, which its unchanged net keeps, is sized up
+# the ladder below until its loads meet the limit with the same margin.
+proc slew_report {args} {
+  set path $::out/reports/5_3_eco_slew.txt
+  report_check_types -max_slew {*}$args > $path
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  return $lines
+}
+# the limit, from the worst pin's row
+set slew_limit {}
+foreach line [slew_report] {
+  if {[regexp {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+} $line -> slew_limit]} break
+}
+if {$slew_limit eq ""} {
+  error "ECO: no slew limit in the max slew report"
+}
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+# Drivers of the nets over the limit with the margin, each with its
+# net's worst slew and the net
+proc slew_drivers {} {
+  set drivers {}
+  foreach line [slew_report -violators] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} continue
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 0] < $slew} {
+        dict set drivers $name [list $slew $net $cell]
+      }
+    }
+  }
+  return $drivers
+}
+# A buffer steps up the ladder. Any other driver whose net is over the
+# limit itself gets a buffer beside it, which then steps up in turn; one
+# within the margin alone is left.
+set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f}
+set sized {}
+set inserted 0
+set left {}
+for {set round 1} {$round <= [llength $buffer_ladder]} {incr round} {
+  set stepped 0
+  dict for {name worst} [slew_drivers] {
+    lassign $worst slew net cell
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size vt]} {
+      set next [lindex $buffer_ladder [expr {[lsearch -exact $buffer_ladder $size] + 1}]]
+      if {$next eq ""} {
+        dict set left $name "the largest buffer, $slew ps"
+        continue
+      }
+      replace_cell $cell ${next}_$vt
+      dict set sized $name ${next}_$vt
+      incr stepped
+    } elseif {$slew > $slew_limit} {
+      set box [$inst getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      # the resizer appends its own count to the names given
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net \
+        -location [list $x $y] -buffer_name eco_slew_ -net_name eco_slew_net_
+      incr inserted
+      puts "ECO: a BUFx4 (eco_slew_*) after $name for $slew ps of slew"
+      incr stepped
+    } else {
+      dict set left $name "$slew ps"
+    }
+  }
+  if {!$stepped} break
+}
+set_max_transition $slew_limit [current_design]
+puts "ECO: [dict size $sized] buffers sized up and $inserted buffers inserted for slew"
+dict for {name why} $left {
+  puts "ECO: a net of $name is left within 10% of the slew limit or over it ($why)"
+}
+dict for {name master} $sized {
+  puts "ECO: $name sized to $master for slew"
+}
 read_sdc [dict get $modes func]
 free_test_controls
 set_propagated_clock [all_clocks]
@@ -94,7 +180,27 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-if {![llength $changed]} {
+# Logic cells in a channel between hardened blocks, which holds repeaters
+# alone: the clock tree stage's legalisations pushed three from the crowded
+# spine into the channels of the first-pass top. They are moved out below.
+set channels [lmap blockage [$block getBlockages] {
+  if {[$blockage getInstance] ne "NULL"} continue
+  $blockage getBBox
+}]
+set evicted {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach channel $channels {
+    if {[$box xMin] < [$channel xMax] && [$channel xMin] < [$box xMax]
+        && [$box yMin] < [$channel yMax] && [$channel yMin] < [$box yMax]} {
+      lappend evicted $inst
+      break
+    }
+  }
+}
+puts "ECO: [llength $evicted] logic cells in the channels"
+if {![llength $changed] && ![llength $evicted]} {
   puts "ECO: nothing to change"
   write_db $out/5_3_eco_placed.odb
   exit
@@ -115,6 +221,37 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+# The logic cells in the channels move alone, with the channels closed for
+# one legalisation and opened again; every other cell stays where it is.
+if {[llength $evicted]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $evicted $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst $evicted {
+    $inst setPlacementStatus PLACED
+  }
+  set closed {}
+  set reach 0
+  foreach channel $channels {
+    lappend closed [odb::dbBlockage_create $block [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]]
+    set reach [expr {max($reach, int(ceil([ord::dbu_to_microns [$channel getDX]])))}]
+  }
+  # A channel opens on the spine at one end, so a cell may travel its length.
+  detailed_placement -max_displacement [list $reach 30]
+  foreach blockage $closed {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $evicted {
+    puts "ECO: [$inst getName] moved out of a channel to [$inst getLocation]"
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {

@@ -27,10 +27,12 @@ if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 
+# The slice's run shares the machine with the top's flow; the top's runs
+# alone, and took 48 minutes with 8 jobs on the first pass.
 signoff_level() {
-  local level=$1
-  shift
-  signoff run "signoff/$level.toml" -j 4 "${record[@]}" "$@" > "build/logs/signoff-$level.log" 2>&1
+  local level=$1 jobs=$2
+  shift 2
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" "$@" > "build/logs/signoff-$level.log" 2>&1
   local status=$?
   grep -E "^(FAIL|ERROR|OPEN) |^SIGNOFF" "build/logs/signoff-$level.log" | head -n 60
   if ! grep -q "^SIGNOFF PASS" "build/logs/signoff-$level.log"; then
@@ -46,23 +48,38 @@ if [ "$failed" -ne 0 ]; then
   exit 1
 fi
 
-signoff_level mtt_slice &
+signoff_level mtt_slice 4 &
 slice_signoff=$!
 run flow-top make top-final
 wait $slice_signoff
-signoff_level elbe_mtt "${slice_files[@]}"
+signoff_level elbe_mtt 12 "${slice_files[@]}"
 
-# the project's own checks on the final databases
+# the project's own checks on the final databases: the scan and flat
+# timing runs side by side in the background, while the make targets run
+# in turn, since each make rewrites the shared content stamps
+names=()
+pids=()
+start() {
+  local name=$1
+  shift
+  "$@" > "build/logs/$name.log" 2>&1 &
+  names+=("$name")
+  pids+=($!)
+}
+start scan-slice python3 scripts/scan_shift.py mtt_slice --netlist build/mtt_slice/6_final.v
+start scan-top python3 scripts/scan_shift.py elbe_mtt --netlist build/elbe_mtt/6_final.v \
+  --block-netlist build/mtt_slice/6_final.v
+for corner in SS TT FF; do
+  start flat-$corner env CORNER=$corner TOP_RUN=build/signoff/elbe_mtt SLICE_RUN=build/signoff/mtt_slice \
+    REPORT=build/elbe_mtt/reports/flat_timing_$corner.txt sta -no_init -threads 2 -exit scripts/flat_timing.tcl
+done
 run check-slice make slice-check CHECK_DB=build/mtt_slice/6_final.odb
 run check-top make top-check CHECK_DB=build/elbe_mtt/6_final.odb
-run scan-slice python3 scripts/scan_shift.py mtt_slice --netlist build/mtt_slice/6_final.v
-run scan-top python3 scripts/scan_shift.py elbe_mtt --netlist build/elbe_mtt/6_final.v \
-  --block-netlist build/mtt_slice/6_final.v
 run ir-slice make slice-ir-static
 run ir-top make top-ir-static
-for corner in SS TT FF; do
-  run flat-$corner env CORNER=$corner TOP_RUN=build/signoff/elbe_mtt SLICE_RUN=build/signoff/mtt_slice \
-    REPORT=build/elbe_mtt/reports/flat_timing_$corner.txt sta -no_init -threads 4 -exit scripts/flat_timing.tcl
+for index in "${!names[@]}"; do
+  wait "${pids[$index]}"
+  tally "${names[$index]}" $?
 done
 
 tally_end
