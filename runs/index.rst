@@ -35,6 +35,8 @@ top, port clock balancing   clock tree    n/a     n/a     n/a      n/r       n/r
 slice, denser M5 grid       final (IR)    n/a     n/a     n/a      n/a       n/a   core 132.4x118.8 slice_eco_grid.rst
 slice, ECO stage trials     ECO route     n/a     n/a     n/a      n/a       0 (1) core 132.4x118.8 eco_extraction.rst
 slice, rebuilt sign-off     final (s/o)   +10.5   0       +3.6     0         14    3,440 um2 cells  slice_signoff_eco.rst
+slice, third sign-off       final (s/o)   +10.5   0       +3.6     0         14    3,440 um2 cells  eco_repairs.rst
+ECO slew, channels, trials  ECO placement n/a     n/a     n/a      n/a       n/r   core 132.4x118.8 eco_repairs.rst
 top, M9 strap groups        floorplan     n/a     n/a     n/a      n/a       n/r   die 359.7x250.6  top_m9_groups.rst
                             (IR)
 testbench on the RTL        simulation    n/a     n/a     n/a      n/a       n/a   n/a              bench_rtl.rst

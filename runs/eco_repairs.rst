@@ -1,0 +1,146 @@
+ECO stage: slew on extracted wires, channels, and neighbours of new wires
+=========================================================================
+
+Third whole sign-off of the slice
+---------------------------------
+
+A clean checkout at ``94f3bda`` ran ``RECORD=1 make signoff``. The slice's
+stages were all up to date from the earlier runs in that checkout (the
+flow of ``958e4e0`` to detailed routing, the ECO stage of ``2b20827``), so
+make rebuilt nothing and the slice's whole ``signoff run`` (``-j 4``) ran
+beside the top's flow::
+
+    SIGNOFF FAIL mtt_slice (not signed off): 25 passed; failed: record; open: routing, drc, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=3439.7 wire_length_um=2.0085e+05 power_mw=36.234 period_ns=1.176 setup_slack_ns=0.010548 hold_slack_ns=0.003607 timed_endpoints=19356 ...
+
+- ``record`` failed only on its pending row for the wire length, which
+  nothing failed under once the run wrote the figures into
+  ``runs/signoff.csv``; the row is removed.
+- Open, each under its row: ``routing`` (Corner_Spacing M2 6, M3 23,
+  Lef58EolKeepOut M4 3, M5 6, Lef58SpacingEndOfLine M4 1), ``drc`` (M3.S.6
+  12, M4.S.2 2), ``electrical`` (6 pins on ``net2188`` at up to 337.9 ps
+  against 320 ps at SS, both modes).
+- Passed: setup +10.5 ps and hold +3.6 ps in every mode and corner, LVS,
+  equivalence, parasitics, power 36.23 mW at TT on the workload, IR drop
+  0.176% VDD and 0.363% VSS at the workload's power (at most 0.4%;
+  estimate, the SRAMs' power being the specification's), crossings,
+  bench, coverage, RTL and gate-level simulation, mutants, DRC apart from
+  the two rules above (on 37 of 182 windows, as the tool draws them).
+- The mutants check passed with survivors, which the tool lists: 13
+  (``slice_tracker.sv:126``, ``chain0_q[19]`` of entry 20 stuck at 0), 18
+  (``slice_index_fifo.sv:41``, ``push`` inverted in ``push && tail ==
+  COUNT_BITS'(i)``), 19 and 97 (``slice_insert_engine.sv:253``, the
+  displacement path's bucket compare and ``k <= step`` stuck at 0). No
+  test has been written for them yet.
+
+Why the ECO stage left net2188 over the slew limit
+--------------------------------------------------
+
+A trial read the routed slice with the stage's set-up and its SPEF, and
+printed ``net2188`` (driver ``place2188``, a BUFx2_ASAP7_75t_L, six loads
+from y 33 to 88 um)::
+
+    on the SPEF:            wire 32.306 fF   _21459_/B 337.67 ps   place2188/Y 241.23 ps
+    estimate_parasitics -placement: 11.023 fF   _21459_/B 100.47 ps
+    estimate_parasitics -global_routing after global_route -start_incremental:
+                            wire 0.000 fF (no routes in the session)
+
+``repair_design -slew_margin 10`` on the SPEF printed ``[WARNING EST-0027]
+no estimated parasitics. Using wire load models.``, reported 17 slew
+violations, inserted 11 buffers and resized 2 cells, and left these pins
+over the limit::
+
+    _21459_/B   320.0  337.7  -17.7 (VIOLATED)
+    _21236_/A1  320.0  335.2  -15.2 (VIOLATED)
+    _20564_/C2  320.0  334.3  -14.3 (VIOLATED)
+    _20568_/B2  320.0  333.9  -13.9 (VIOLATED)
+    _16342_/A   320.0  322.7   -2.7 (VIOLATED)
+    hold4111/A  320.0  322.0   -2.0 (VIOLATED)
+
+So the repair judged its moves on wire-load models, which give these
+nets no wire, and its slew margin did nothing. The extracted wire of
+``net2188`` is three times the placement estimate.
+
+Fix (``6522235``, ``flow/eco.tcl``): after ``repair_design``, the stage
+lowers the limit to 90% (``set_max_transition``), reads the violators on
+the extracted wires, which every unchanged net keeps, and steps each
+driving buffer up a ladder (BUFx2, x3, x4, x4f, x6f, x8, x12f) until its
+net is within the margin; a driver that is not a buffer and whose net is
+over the limit itself gets a BUFx4 beside it. Trial on the same routed
+slice (placement only, not routed or signed off)::
+
+    ECO: a BUFx4 (eco_slew_*) after u_engine.g_half[2].data[18] for 321.97 ps of slew
+    ECO: place2188 sized to BUFx3_ASAP7_75t_L for slew
+    ECO: place1985 sized to BUFx3_ASAP7_75t_L for slew
+    ECO: place2172 sized to BUFx3_ASAP7_75t_L for slew
+    ECO: 25 cells new, resized or moved; 44 nets routed again
+
+Nets within the margin but under the limit are left and listed (two flop
+outputs at 303 and 305 ps, one AND at 290 ps). A net that the stage
+routes again is judged on no wire at all until it is routed, so a new
+route may still come out over the limit; sign-off's check on the routed
+slice decides, and has not yet been run on this stage.
+
+Logic cells in the channels
+---------------------------
+
+``scripts/check_floorplan.py`` on the first pass's top databases::
+
+    3_place.odb            PASS channels: 8.616 um, 8.616 um wide, at most 10.0, repeaters alone
+    4_cts.odb              FAIL channels: 3 cells other than repeaters in the channels, e.g. _44817_
+    5_1_global_route.odb   FAIL channels: 3 cells other than repeaters in the channels, e.g. _44817_
+
+The clock tree stage's legalisations push them there. Changing that
+stage would rebuild the slice from its clock tree, so the ECO stage now
+moves them out (``6522235``): with every other cell locked and the
+channels closed by hard blockages, one legalisation may move them the
+channel's length. Trial on the first pass's routed top (ECO placement
+and ECO routing, not signed off)::
+
+    ECO: 3 logic cells in the channels
+    ECO: _44817_ moved out of a channel to 139374 123930
+    ECO: _44850_ moved out of a channel to 134514 123390
+    ECO: _54220_ moved out of a channel to 139428 124200
+    ECO: 61 cells new, resized or moved; 123 nets routed again
+
+The same trial ran the ECO routing step on the top for the first time:
+78 slew nets (52 buffers, 3 resized), 3 hold buffers, 123 nets routed
+with 45,556 held, 3,450 s with 14 router threads at the lowest priority
+beside the release run's routing. The router went 257, 18, 18, 4, 3, 3,
+2 and then stood at 1 violation to its last iteration, a Short on M2
+between ``_02704_`` (held) and ``net10927`` (new); no held net changed.
+
+The check on the release top's placement (``3_place.odb`` of ``94f3bda``)
+passes all 13 of its checks, channels among them.
+
+Routing new wires against their neighbours
+------------------------------------------
+
+The step holds the nets it does not route as special wires, and the
+router skips the corner and end-of-line rules against them. Trials on
+the same ECO placements:
+
+- Second route with the neighbours free and without guides (the trial
+  that the router had passed with 0 violations in 298 s): taken to GDS
+  and read by ``signoff run --only routing,drc``::
+
+      FAIL  routing      5 of 11 items passed, 601 s
+              fail opens: 6617 of 21893 signal nets open: scan_out_2_port (scan_out_2_buffer/Y on M1 ... does not reach port scan_out[2]), ... and 6612 more
+
+  The router had dropped the wires of every free net. The corner and
+  end-of-line rows had nothing under them, since the neighbours were
+  gone. Not usable.
+- The rerouted nets under a non-default rule of twice the layer's
+  spacing (0.036 um on M2 and M3, 0.048 um on M4 and M5, at least every
+  end-of-line, end-to-end and corner distance of those layers), on the
+  new ECO placement (44 nets): the first pass stood at 847 violations at
+  30% with the rule on M2 and up, and at 659 at 50% and 1,172 at 60%
+  with it on M3 and up, where the rule-free route of 36 nets had ended
+  its first pass at 352. Both were stopped.
+- The held nets kept as ordinary nets with their wires written again as
+  FIXED, which the router reads as nets it may not move (its reader marks
+  a net fixed when its first path is FIXED): the wires were decoded and
+  encoded again op by op (the decoder gives no RECT operands to Python,
+  so they are read from the raw wire), 21,842 nets in 86.7 s, and the
+  router passed guide processing without DRT-0218. Its first pass was
+  still running at the lowest priority when this record was written.

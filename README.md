@@ -31,21 +31,26 @@ checks. The first pass is complete at both levels, built stage by stage:
 
 A clean checkout has since rebuilt the slice under `make signoff` (the
 flow of `958e4e0` to detailed routing, 0 violations after 2 h 56 min,
-and the ECO stage of `fd745ec` after it) and run its whole sign-off: FAIL,
-21 checks pass, setup +10.5 ps and hold +3.6 ps in every mode and corner
-(`runs/slice_signoff_eco.rst`). Its misses come from the ECO stage: its
-routing held every net that it did not route as special wires, and the
-router skipped the corner and end-of-line rules against them (39 routing
-violations, 14 DRC markers); the port buffers' bracketed names broke the
-SPEF, so power, IR and parasitics did not run; 6 slew pins on one net
-stayed over. With the names fixed, a second whole run (`2b20827`) passed
-parasitics, power and IR (0.18% VDD, 0.36% VSS at the workload's power,
-estimate) and power (36.2 mW), with the same routing, DRC and slew
-misses: FAIL, 22 checks pass, the failures being pending rows that no
-longer fail, since removed. The router's errors now stop the
-step; routing the new wires again with their neighbours free did not work
-yet (`runs/slice_signoff_eco.rst`). The top has not yet been rebuilt on the new slice. The
-RTL is frozen at `b10c23a`.
+and the ECO stage of `2b20827` after it). Its latest whole sign-off,
+from `RECORD=1 make signoff` at `94f3bda`, read FAIL with 25 checks
+passing: setup +10.5 ps and hold +3.6 ps in every mode and corner, LVS,
+power 36.2 mW, IR 0.18% VDD and 0.36% VSS at the workload's power
+(estimate); the only failure was a pending row that no longer failed
+(removed), and open under their rows are 39 routing violations and 14
+DRC markers between the ECO stage's new wires and the nets it held, and
+6 slew pins on one net (`runs/eco_repairs.rst`). The ECO stage now sizes
+such drivers on the extracted wires and moves logic cells out of the
+top's channels (`6522235`); neither change has yet been routed and
+signed off, and routing new wires against their neighbours is still
+being worked out (`runs/eco_repairs.rst`).
+
+The same run rebuilt the top on that slice from its clock tree (its
+placement stood, since the slice's abstract kept its content): global
+routing with 0 overflow and +10.0 ps setup at SS, then detailed routing,
+which had not finished when this was written; the top's ECO stage,
+GDS, sign-off, flat timing and checks on the new slice are still to
+come. The routed top in the picture and the top's figures below are
+still the first pass. The RTL is frozen at `b10c23a`.
 
 ## Targets and results
 
@@ -124,13 +129,15 @@ abstract, Liberty at SS, TT and FF, and the top on them), runs the whole
 and scan targets on the final databases, the scan shift simulation through
 every chain of both final netlists, static IR drop per rail at 1.25 times
 the workload's power, and flat timing across the hierarchy at SS, TT and
-FF. It ends with a tally. It has not yet run end to end in one go: a
-clean checkout has taken the slice through it (its stages resumed across
-runs, since detailed routing alone took 2 h 56 min with 8 threads), and
-the top's detailed routing took 3 h 54 min with 12 threads on the first
-pass, so the whole chain is longer than one working session here. The
-top's whole sign-off run took 48 minutes with `-j 8`. `RECORD=1 make
-signoff` also writes `runs/signoff.csv`.
+FF. It ends with a tally. The top's sign-off runs alone with 12 jobs,
+and the scan and flat timing runs go side by side with the make targets
+(`6522235`; the run at `94f3bda` used 4 jobs and ran them in turn). It
+has not yet run end to end in one session: the slice's detailed routing
+alone took 2 h 56 min with 8 threads, the top's 3 h 54 min with 12
+threads on the first pass, and the trial of the ECO routing step on the
+first-pass top took 57 minutes at the lowest priority beside another
+route. The top's whole sign-off run took 48 minutes with `-j 8` on the
+first pass. `RECORD=1 make signoff` also writes `runs/signoff.csv`.
 
 Single stages: `make slice-place`, `slice-cts`, `slice-route`,
 `slice-final`, `slice-views`, `slice-check`, `slice-ir-static`, and the
@@ -144,17 +151,25 @@ The misses of the whole sign-off runs stand in `signoff/pending`, each
 with its figure, and the project's own checks' misses under keys without
 a colon.
 
-- Slice, rebuilt (`runs/slice_signoff_eco.rst`): the ECO stage's routing
-  violations (39, and DRC M3.S.6 and M4.S.2), power, IR and parasitics
-  that did not run for the port buffers' names, 6 slew pins at up to
-  337.9 ps on one net, and the recorded wire length. The first pass's IR
-  drop (0.42% against 0.4%, estimate) has not been measured again on the
-  denser M5 grid.
-- ECO routing: the step holds every net that it does not route, so its
-  new wires can break corner and end-of-line rules against their
-  neighbours. Freeing the neighbours for a second route stopped the
-  router with DRT-0218 (guides not connected) or took 14.5 minutes a pass
-  for 9,126 free nets (`runs/slice_signoff_eco.rst`).
+- Slice (`runs/eco_repairs.rst`): the ECO stage's routing violations
+  (39, and DRC M3.S.6 and M4.S.2) and 6 slew pins at up to 337.9 ps on
+  one net. The slew fix is in the ECO stage, not yet routed and signed
+  off.
+- ECO routing: the step holds every net that it does not route as
+  special wires, and the router skips the corner and end-of-line rules
+  against them. Trials (`runs/slice_signoff_eco.rst`,
+  `runs/eco_repairs.rst`): a second route with the neighbours free
+  stopped with DRT-0218 or, without their guides, dropped their wires
+  (6,617 nets open at sign-off); a non-default rule of twice the
+  spacing on the new nets raised the router's count to 659 to 1,172
+  early in its first pass; holding the neighbours as ordinary nets with
+  FIXED wires passed the router's guide check and is still being tried.
+  On the first-pass top the step left one Short on M2 after all its
+  iterations.
+- Mutants that survive the slice's bench (13, 18, 19, 97, in the
+  tracker's chain register, the index FIFO's push and the insert
+  engine's displacement path): the check passes its bars, but no test
+  has been written for them yet.
 - Top, first pass: DRC (12 markers of M9.W.5, the 15 um M9 straps; the
   grid now has groups of five 2 um straps, floorplan IR 16.40 mV against
   17.50, `runs/top_m9_groups.rst`); LVS (16 shorts from the slice's merged
@@ -163,22 +178,29 @@ a colon.
   worst 390 ps on `test_mode`); -0.47 ps hold in the shift mode;
   `levels`. None of these fixes has reached a routed top yet.
 - The project's floorplan check on the final top: 3 logic cells in the
-  channels between slices. The M4 wires inside the slice outlines were
-  all landings on slice pins (1,592 points), which the check now allows.
+  channels between slices, put there by the clock tree stage; the ECO
+  stage now moves them out (a trial on the first-pass top moved all
+  three), not yet in a signed-off top. The M4 wires inside the slice
+  outlines were all landings on slice pins (1,592 points), which the
+  check now allows.
 - Flat timing across the hierarchy on the first pass: setup -24.5 ps at
   SS (a scan-input path), hold -31.0 ps (SS) to -5.5 ps (FF) from the
   merged `pool_req_entry[0..3]` (`runs/top_signoff_first.rst`).
 - `make signoff` end to end in one run, with the top rebuilt on the new
-  slice. Detailed routing dominates: a trial found neither the decap
+  slice: started at `94f3bda`, the top was in detailed routing when this
+  was written. Detailed routing dominates: a trial found neither the decap
   fillers nor the M1 to M2 rail vias to be the cause of its time
   (`runs/eco_extraction.rst`).
 
 Weak points known from the runs: the clock trees balance the clock gates'
-branches coarsely (slice skew 78 ps, top 134 ps at sign-off); the ECO
-stage's `repair_design` left one slew net alone for a reason not yet
-known; the duplicates tool lists the four SRAM models and wrappers, the
-ECO stage's timing set-up against global routing's and its port buffer
-against the clock tree's SRAM pin buffer, none folded, since folding the
-last two would change the slice's stage scripts. Scan, IR and flat timing
+branches coarsely (slice skew 78 ps, top 134 ps at sign-off; the
+rebuilt top's tree left its port registers at -39.0 / +57.5 ps from the
+mean at SS against a window of 40 ps); the ECO stage judges a net it
+routes again on no wire until sign-off reads it routed; the duplicates
+tool lists the four SRAM models and wrappers, the ECO stage's timing
+set-up against global routing's, its port buffer against the clock
+tree's SRAM pin buffer, and its channel legalisation against the
+detailed placement stage's, none folded, since folding the last three
+would change the slice's stage scripts before routing. Scan, IR and flat timing
 are the project's own scripts, listed in `make signoff`, and each has been
 seen to fail on a planted fault or a bad input (runs/).
