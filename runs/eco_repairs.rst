@@ -142,5 +142,11 @@ the same ECO placements:
   a net fixed when its first path is FIXED): the wires were decoded and
   encoded again op by op (the decoder gives no RECT operands to Python,
   so they are read from the raw wire), 21,842 nets in 86.7 s, and the
-  router passed guide processing without DRT-0218. Its first pass was
-  still running at the lowest priority when this record was written.
+  router passed guide processing without DRT-0218. Its first pass stood
+  at 155 violations from 30% to 50%, against 659 to 1,172 under the
+  non-default rule, and was stopped there after 62 minutes at the lowest
+  priority (about one core, 9.1 GB), to leave the machine and its memory
+  to the release run's routing of the top (26.6 GB). Whether it ends
+  clean, and whether sign-off then finds the corner and end-of-line
+  violations gone, is not yet known. The trial script is not committed;
+  ``flow/eco_route.py`` still holds the nets as special wires.

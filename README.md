@@ -163,7 +163,8 @@ a colon.
   (6,617 nets open at sign-off); a non-default rule of twice the
   spacing on the new nets raised the router's count to 659 to 1,172
   early in its first pass; holding the neighbours as ordinary nets with
-  FIXED wires passed the router's guide check and is still being tried.
+  FIXED wires passed the router's guide check and stood at 155 violations
+  halfway through its first pass when it was stopped for machine time.
   On the first-pass top the step left one Short on M2 after all its
   iterations.
 - Mutants that survive the slice's bench (13, 18, 19, 97, in the
