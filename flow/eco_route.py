@@ -1,6 +1,7 @@
 """Detailed routing of the nets that the ECO stage rerouted, with the other nets held."""
 
 import hashlib
+import os
 import time
 
 import odb
@@ -56,9 +57,9 @@ def wire_shapes(wire):
     return shapes
 
 
-def hold(net, shapes):
+def hold_special(net):
     copy = odb.dbSWire_create(net, "ROUTED")
-    for owner, x1, y1, x2, y2 in shapes:
+    for owner, x1, y1, x2, y2 in wire_shapes(net.getWire()):
         if isinstance(owner, odb.dbTechLayer):
             odb.dbSBox_create(copy, owner, x1, y1, x2, y2, "NONE")
         else:
@@ -70,21 +71,114 @@ def hold(net, shapes):
     for iterm in net.getITerms():
         iterm.clearPrefAccessPoints()
     net.setSpecial()
-    return net, copy, wire, digest
+    return net, (copy, wire, digest)
+
+
+def release_special(net, kept):
+    copy, wire, digest = kept
+    odb.dbSWire_destroy(copy)
+    net.clearSpecial()
+    if net.getWire() is not None:
+        return False
+    wire.attach(net)
+    return wire_digest(net.getWire()) == digest
+
+
+# A trial way of holding (ECO_HOLD=fixed): the nets stay ordinary and
+# their wires are written again with every path FIXED, which the router
+# reads as a net it may not move, so that it checks the new wires against
+# them as against any routed net. The decoder gives Python no RECT
+# operands, so they are read from the raw wire. Junctions would refer to
+# raw positions that the copy does not keep, so a wire with one stops the
+# step. Afterwards the wires are written again as ROUTED, and their shapes
+# must equal those before.
+PATH_OPS = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+            odb.dbWireDecoder.VWIRE)
+
+
+def recode(net, wire_type):
+    old = net.getWire()
+    rects = [tuple(old.getData(index + k) for k in range(4)) for index in range(old.length())
+             if old.getOpcode(index) & 0x1F == 14]
+    ops = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(old)
+    op = decoder.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        if op == odb.dbWireDecoder.PATH:
+            ops.append((op, decoder.getLayer()))
+        elif op in PATH_OPS:
+            raise SystemExit(f"ECO route: a junction in {net.getName()}, which the copy does not keep")
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            ops.append((op, decoder.getPoint() if op == odb.dbWireDecoder.POINT else decoder.getPoint_ext()))
+        elif op == odb.dbWireDecoder.VIA:
+            ops.append((op, decoder.getVia()))
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            ops.append((op, decoder.getTechVia()))
+        elif op == odb.dbWireDecoder.RECT:
+            ops.append((op, rects.pop(0)))
+        elif op == odb.dbWireDecoder.ITERM:
+            ops.append((op, decoder.getITerm()))
+        elif op == odb.dbWireDecoder.BTERM:
+            ops.append((op, decoder.getBTerm()))
+        elif op == odb.dbWireDecoder.RULE:
+            # a non-default rule belongs to the path just opened
+            ops[-1] = ops[-1] + (decoder.getRule(),)
+        else:
+            raise SystemExit(f"ECO route: wire op {op} in {net.getName()} not handled")
+        op = decoder.next()
+    odb.dbWire_destroy(old)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+    for entry in ops:
+        op = entry[0]
+        if op == odb.dbWireDecoder.PATH:
+            encoder.newPath(entry[1], wire_type, *entry[2:])
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            encoder.addPoint(*entry[1])
+        elif op == odb.dbWireDecoder.VIA:
+            encoder.addVia(entry[1])
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            encoder.addTechVia(entry[1])
+        elif op == odb.dbWireDecoder.RECT:
+            encoder.addRect(*entry[1])
+        elif op == odb.dbWireDecoder.ITERM:
+            encoder.addITerm(entry[1])
+        elif op == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(entry[1])
+    encoder.end()
+
+
+def shapes_digest(wire):
+    return hashlib.md5(repr([(owner.getName(), x1, y1, x2, y2)
+                             for owner, x1, y1, x2, y2 in wire_shapes(wire)]).encode()).hexdigest()
+
+
+def hold_fixed(net):
+    digest = shapes_digest(net.getWire())
+    recode(net, "FIXED")
+    net.clearGuides()
+    for iterm in net.getITerms():
+        iterm.clearPrefAccessPoints()
+    return net, digest
+
+
+def release_fixed(net, digest):
+    if net.getWire() is None:
+        return False
+    recode(net, "ROUTED")
+    return shapes_digest(net.getWire()) == digest
+
+
+hold_way = os.environ.get("ECO_HOLD", "special")
+if hold_way not in ("special", "fixed"):
+    raise SystemExit(f"ECO route: ECO_HOLD={hold_way}, not special or fixed")
+hold = hold_fixed if hold_way == "fixed" else hold_special
+release_one = release_fixed if hold_way == "fixed" else release_special
 
 
 def release(held):
-    changed = 0
-    for net, copy, wire, digest in held:
-        odb.dbSWire_destroy(copy)
-        net.clearSpecial()
-        if net.getWire() is not None:
-            changed += 1
-            continue
-        wire.attach(net)
-        if wire_digest(net.getWire()) != digest:
-            changed += 1
-    return changed
+    return sum(0 if release_one(net, kept) else 1 for net, kept in held)
 
 
 to_route = [net for net in block.getNets()
@@ -97,9 +191,9 @@ if to_route:
     design.evalTclString(f"set_thread_count {settings.text('route_threads')}")
 
     start = time.time()
-    held = [hold(net, wire_shapes(net.getWire())) for net in block.getNets()
+    held = [hold(net) for net in block.getNets()
             if not net.isSpecial() and net.getWire() is not None and net.getId() not in rerouted]
-    print(f"ECO route: {len(held)} nets held in {time.time() - start:.1f} s")
+    print(f"ECO route: {len(held)} nets held ({hold_way}) in {time.time() - start:.1f} s")
     failed = design.evalTclString(
         f"catch {{detailed_route -output_drc {settings.text('out')}/reports/5_3_eco_drc.rpt -verbose 1}}")
     changed = release(held)

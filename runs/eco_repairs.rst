@@ -148,5 +148,22 @@ the same ECO placements:
   priority (about one core, 9.1 GB), to leave the machine and its memory
   to the release run's routing of the top (26.6 GB). Whether it ends
   clean, and whether sign-off then finds the corner and end-of-line
-  violations gone, is not yet known. The trial script is not committed;
-  ``flow/eco_route.py`` still holds the nets as special wires.
+  violations gone, is not yet known.
+
+  That way of holding is now in ``flow/eco_route.py`` as
+  ``ECO_HOLD=fixed``; the default is still ``special``, the way the
+  release runs have used. The committed step stops on a wire with
+  junctions, which the copy would not keep (the trial copied them; none
+  of the routed slice's wires that were checked has one).
+  ``tests/eco_hold/hold_release.py`` holds and releases routed nets both
+  ways without routing and compares the raw wires; on the slice's ECO
+  placement::
+
+      special: 300 nets held and released, 0 counted changed, 300 with the same raw wire
+      special: planted change in one held net, 1 counted changed
+      fixed: 300 nets held and released, 0 counted changed, 300 with the same raw wire
+      fixed: planted change in one held net, 1 counted changed
+      hold and release: pass
+
+  A run with 3,000 nets gave the same. It needs a routed database, so CI
+  does not run it.
