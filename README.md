@@ -91,7 +91,7 @@ from 56% starting utilisation of the synthesised cells and SRAMs:
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronisers behind wrappers |
 | `tb/` | self-checking top-level testbench and the SRAM simulation models |
 | `model/` | Python reference model (transaction level) |
-| `tests/` | model tests, four-state reset check, scan shift testbench, generated test inputs (`tests/cases/`) and planted faults |
+| `tests/` | model tests, four-state reset check, scan shift testbench, the ECO routing step's hold and release check (`tests/eco_hold/`, on a routed database, not in CI), generated test inputs (`tests/cases/`) and planted faults |
 | `designs/` | design descriptions that `signoff` reads |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts for floorplan, pins, scan and the ECO routing step, the bump map, the GDS stream |
