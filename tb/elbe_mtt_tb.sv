@@ -1160,8 +1160,10 @@ module elbe_mtt_tb;
   endtask
 
   // A slot 0 leads to X, whose slot 1 leads back to A: the path fails and the
-  // newcomer goes to the pool
-  task automatic scenario_revisit(input logic [1:0] slice, output logic [41:0] newcomer);
+  // newcomer goes to the pool. With 16 chained keys both chains are full and
+  // the newcomer is dropped, although A slot 2 leads on to an empty bucket.
+  task automatic scenario_revisit(input logic [1:0] slice, output logic [41:0] newcomer,
+                                  input int chained = 0);
     logic [7:0] a;
     logic [7:0] b;
     logic [7:0] x;
@@ -1175,7 +1177,62 @@ module elbe_mtt_tb;
     for (int i = 0; i < 4; i++) begin
       insert_key(colliding_key(slice, a, a ^ x));
     end
+    for (int i = 0; i < 4 + chained; i++) begin
+      insert_key(colliding_key(slice, a, a ^ b));
+    end
+    newcomer = colliding_key(slice, a, a ^ b);
+  endtask
+
+  // A path of full buckets A, P1, P2 and P3 whose last step leads from P3
+  // slot 3 back to P2, and both chains of the newcomer's pair full, so the
+  // newcomer is dropped. P2 slot 0 leads on to an empty bucket, where a path
+  // that went past the revisit would find room. Bank 1 entries are placed
+  // there by filling their bank 0 bucket first (P2 or Z).
+  task automatic scenario_late_revisit(input logic [1:0] slice, output logic [41:0] newcomer);
+    logic [7:0] a;
+    logic [7:0] b;
+    logic [7:0] p1;
+    logic [7:0] p2;
+    logic [7:0] p3;
+    logic [7:0] z;
+    a = take_bucket(slice, 0);
+    p2 = take_bucket(slice, 0);
+    z = take_bucket(slice, 0);
+    b = take_bucket(slice, 1);
+    p1 = take_bucket(slice, 1);
+    p3 = take_bucket(slice, 1);
+
+    insert_key(colliding_key(slice, a, a ^ p1));
+    for (int i = 0; i < 3; i++) begin
+      insert_key(colliding_key(slice, a, a ^ take_bucket(slice, 1)));
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot == 2) begin
+        insert_key(colliding_key(slice, p2, p2 ^ p3));
+      end else begin
+        insert_key(colliding_key(slice, p2, p2 ^ take_bucket(slice, 1)));
+      end
+    end
     for (int i = 0; i < 4; i++) begin
+      insert_key(colliding_key(slice, z, z ^ take_bucket(slice, 1)));
+    end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot == 1) begin
+        insert_key(colliding_key(slice, p2, p2 ^ p1));
+      end else begin
+        insert_key(colliding_key(slice, z, z ^ p1));
+      end
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot == 3) begin
+        insert_key(colliding_key(slice, p2, p2 ^ p3));
+      end else begin
+        insert_key(colliding_key(slice, z, z ^ p3));
+      end
+    end
+
+    for (int i = 0; i < 20; i++) begin
       insert_key(colliding_key(slice, a, a ^ b));
     end
     newcomer = colliding_key(slice, a, a ^ b);
@@ -1361,7 +1418,9 @@ module elbe_mtt_tb;
     logic [41:0] filled[$];
     logic [41:0] pair[$];
     logic [41:0] spare[$];
+    logic [41:0] deep[$];
     logic [43:0] pages[$];
+    longint newest;
     int pairs;
     pairs = (512 - in_use) / 4;
     for (int i = 0; i < pairs; i++) begin
@@ -1420,6 +1479,34 @@ module elbe_mtt_tb;
     end
     wait_settled_pages(pages);
     wait_settled(spare);
+
+    // Slice 0 keys of bank 0's second chained bucket from the last quarter
+    // of the fill, whose pointers are in the upper half of the pool, looked
+    // up every cycle once their inserts must be seen. Each follow reads two
+    // pool buckets, so lookups wait for the pool in every tracker entry.
+    newest = 0;
+    for (int i = 3 * pairs / 4; i < pairs; i++) begin
+      if (i % 4 == 0 && (i / 4) % 4 != 1) begin
+        for (int k = 16; k < 20; k++) begin
+          deep.push_back(filled[21 * i + k]);
+        end
+      end
+    end
+    foreach (deep[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        logic [43:0] page;
+        page = page_key(region_of(deep[i]), vpn_of(deep[i], 2'(p)));
+        if (history[page][$].accepted > newest) begin
+          newest = history[page][$].accepted;
+        end
+      end
+    end
+    while (cycle <= newest + VISIBILITY) begin
+      wait_cycles(64);
+    end
+    stream_start(deep);
+    wait_cycles(600);
+    stream_stop();
   endtask
 
   // Runs
@@ -1603,6 +1690,9 @@ module elbe_mtt_tb;
     logic [41:0] first[4];
     logic [41:0] second[4];
     logic [41:0] stale[$];
+    logic [41:0] early_revisit;
+    logic [41:0] late_revisit;
+    logic [41:0] revisits[$];
     int slice;
 
     // Path entries left by an earlier operation are no revisit, in every slice
@@ -1653,6 +1743,18 @@ module elbe_mtt_tb;
     wait_cycles(600);
     stream_stop();
     wait_settled(tracked_keys);
+
+    // A path that comes back to one of its buckets fails after one move or
+    // after three, and with both chains full the newcomer is dropped
+    scenario_revisit(2'(slice), early_revisit, 16);
+    scenario_late_revisit(2'(slice + 1), late_revisit);
+    insert_key(early_revisit, 0, 4, 1);
+    insert_key(late_revisit, 0, 4, 1);
+    wait_quiet();
+    wait_drops(drops_expected);
+    revisits.push_back(early_revisit);
+    revisits.push_back(late_revisit);
+    wait_settled(revisits);
   endtask
 
   task automatic run_chains();
