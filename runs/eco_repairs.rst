@@ -33,6 +33,32 @@ beside the top's flow::
   displacement path's bucket compare and ``k <= step`` stuck at 0). No
   test has been written for them yet.
 
+The top rebuilt on that slice
+-----------------------------
+
+The same ``make signoff`` rebuilt the top from its clock tree: the
+slice's abstract had kept its content, so the placement stood, while its
+Liberty at each corner was new. From the stage logs and reports:
+
+=================== ===================================================
+clock tree          983 s; clk port registers -39.0 / +57.5 ps from the
+                    mean at SS after three rounds of port balancing
+                    (window 40 ps); ring_clk ports -14.9 / +8.4 ps
+global route        628 s, 0 overflow, 542.9 mm; setup +1.4 ps at SS,
+                    hold +10.1 ps (SS) and +10.0 ps (FF) on the
+                    estimates; 7 slew pins over, up to 535.7 ps, on
+                    nets that the test-mode case analysis keeps out of
+                    repair (the ECO stage frees them)
+detailed route      14,699 s with 14 threads, 0 violations after 12
+                    iterations (22,409, 4,024, 2,923, 179, 29, 23, 23, 2,
+                    2, 2, 2, 0); 448.1 mm of wire, 540,943 vias, peak
+                    27.5 GB
+=================== ===================================================
+
+The first pass's route had taken 3 h 54 min with 12 threads and stood at
+2 violations at the end; this one shared the machine with the trials
+below, at the lowest priority.
+
 Why the ECO stage left net2188 over the slew limit
 --------------------------------------------------
 

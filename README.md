@@ -46,10 +46,11 @@ being worked out (`runs/eco_repairs.rst`).
 
 The same run rebuilt the top on that slice from its clock tree (its
 placement stood, since the slice's abstract kept its content): global
-routing with 0 overflow and +10.0 ps setup at SS, then detailed routing,
-which had not finished when this was written; the top's ECO stage,
-GDS, sign-off, flat timing and checks on the new slice are still to
-come. The routed top in the picture and the top's figures below are
+routing with 0 overflow, setup +1.4 ps at SS and hold +10.0 ps on the
+global routes' estimates, and detailed routing to 0 violations in 4 h 05
+min with 14 threads (`runs/eco_repairs.rst`). Its ECO stage was running
+when this was written; the top's GDS, sign-off, flat timing and checks
+on the new slice are still to come. The routed top in the picture and the top's figures below are
 still the first pass. The RTL is frozen at `b10c23a`.
 
 ## Targets and results
@@ -188,8 +189,8 @@ a colon.
   SS (a scan-input path), hold -31.0 ps (SS) to -5.5 ps (FF) from the
   merged `pool_req_entry[0..3]` (`runs/top_signoff_first.rst`).
 - `make signoff` end to end in one run, with the top rebuilt on the new
-  slice: started at `94f3bda`, the top was in detailed routing when this
-  was written. Detailed routing dominates: a trial found neither the decap
+  slice: started at `94f3bda`, the top had been routed and was in its ECO
+  stage when this was written. Detailed routing dominates: a trial found neither the decap
   fillers nor the M1 to M2 rail vias to be the cause of its time
   (`runs/eco_extraction.rst`).
 
