@@ -30,8 +30,37 @@ beside the top's flow::
   (``slice_tracker.sv:126``, ``chain0_q[19]`` of entry 20 stuck at 0), 18
   (``slice_index_fifo.sv:41``, ``push`` inverted in ``push && tail ==
   COUNT_BITS'(i)``), 19 and 97 (``slice_insert_engine.sv:253``, the
-  displacement path's bucket compare and ``k <= step`` stuck at 0). No
-  test has been written for them yet.
+  displacement path's bucket compare and ``k <= step`` stuck at 0). The
+  bench has since been extended for them (below).
+
+Tests for the surviving mutants
+-------------------------------
+
+The testbench (``a43d6be``) gained two displacement paths that come back
+to one of their buckets, after one move and after three, with both
+chains of the newcomer's pair full, so the specification's failed path
+ends in a drop where a path that went on would find an empty bucket; and
+a stream of chained lookups into one slice against the upper half of
+the pool, once the inserts must be visible, which fills every tracker
+entry. Each check goes through the bench's scoreboard and registers.
+Runs of the tool's mutated build with the new bench (seed 1)::
+
+    +test=displace +signoff_mutant=19   DROPS still reads 2, expected 3 ... stopping after 5 errors
+    +test=displace +signoff_mutant=97   DROPS still reads 2, expected 3 ... stopping after 5 errors
+    +test=full     +signoff_mutant=13   lookup of region 0d9 vpn 4cbe9c84 ... returned miss, expected frame 010601c
+    +test=displace, +test=full, no mutant   BENCH PASS
+
+With the old bench all three ended in BENCH PASS. ``signoff run
+signoff/mtt_slice.toml --only bench`` passed 15 of 15 with the new bench;
+the twelve runs took 13.8 s and 19.0 s in two passes on the loaded
+machine (14.6 s and 16.6 s before). Mutant 18 (the bank queue's push
+inverted when its tail stands at a slot) matters only with 23 lookups
+queued in one slice's bank queue; the top's 24 credits per slice and the
+insert engine's wait limit of 8 kept the deepest queue at 5 in every run
+and at 16 under a probe that sent every lookup and 400 inserts to one
+slice, so no test through the ports reaches it, and it stays a survivor
+within the bars. The 19 and 97 runs fail first on a poll of the drop
+count over twice the visibility window, about 10 s each.
 
 The top rebuilt on that slice
 -----------------------------

@@ -168,10 +168,12 @@ a colon.
   halfway through its first pass when it was stopped for machine time.
   On the first-pass top the step left one Short on M2 after all its
   iterations.
-- Mutants that survive the slice's bench (13, 18, 19, 97, in the
-  tracker's chain register, the index FIFO's push and the insert
-  engine's displacement path): the check passes its bars, but no test
-  has been written for them yet.
+- Mutants that survived the slice's bench: new bench tests catch the
+  tracker's chain register (13) and the insert engine's revisit check (19,
+  97) in runs of the mutated build; the bank queue's push (18) needs 23
+  queued lookups, which the top's credits never allow, and stays a
+  survivor (`runs/eco_repairs.rst`). Sign-off's mutant check has not yet
+  been run with the new bench outside CI.
 - Top, first pass: DRC (12 markers of M9.W.5, the 15 um M9 straps; the
   grid now has groups of five 2 um straps, floorplan IR 16.40 mV against
   17.50, `runs/top_m9_groups.rst`); LVS (16 shorts from the slice's merged
