@@ -62,6 +62,16 @@ slice, so no test through the ports reaches it, and it stays a survivor
 within the bars. The 19 and 97 runs fail first on a poll of the drop
 count over twice the visibility window, about 10 s each.
 
+CI on a clean clone of ``a43d6be`` with an empty HOME (``.ci/run``, 5
+passed, 0 failed) then read the mutant checks as::
+
+    mtt_slice  96.667 % (at least 85), 29 of 30 caught; 100 % (at least 70), 20 of 20 caught
+               survivor 18 (all): rtl/slice_index_fifo.sv:41 ... push inverted
+    elbe_mtt   96.667 % (at least 85), 29 of 30 caught; 100 % (at least 70), 20 of 20 caught
+               survivor 5 (all): rtl/slice_insert_engine.sv:253: '4'(k) <= step' stuck at 1 ... u_slice2.u_engine.next_on_path
+
+The top's survivor has no test yet.
+
 The top rebuilt on that slice
 -----------------------------
 

@@ -66,7 +66,7 @@ still the first pass. The RTL is frozen at `b10c23a`.
 | SLVT share | at most 32% of cells | slice 2.3%, top 3.5% (routed) | `make slice-check`, `scripts/check_floorplan.py` |
 | static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | slice 0.53% VDD, 0.52% VSS on the first pass (over its 0.5% share); rebuilt slice 0.18% VDD, 0.36% VSS at the workload's power (sign-off); top 1.97% VDD, 1.80% VSS, with the slice 2.50% and 2.32% (pass); sign-off at the workload's power: top 1.57%; all estimates, the SRAM power being the specification's figures | `scripts/ir_static.py` |
 | power | | top 180.6 mW on the workload at TT, the slices at 36.2 mW each (sign-off) | `signoff run` |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% / 95%, top 96.7% / 100% | `signoff run` (CI) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 100% (29 of 30, 20 of 20; 90% / 95% before the bench tests of `a43d6be`), top 96.7% / 100%, from a CI run on a clean clone of `a43d6be` | `signoff run` (CI) |
 | coverage | 90% lines and branches | slice 100% / 98.7%, top 100% / 99.4% | `signoff run` (CI) |
 | slice size | 25,000 cells planned | 16,504 synthesised cells at `LOOKUPS_IN_FLIGHT` = 24 | `signoff run` |
 | top size | 15,000 planned, 30,000 locked | 39,715 synthesised cells, 1.32 times the locked figure (size bar 1.5) | `signoff run` |
@@ -172,8 +172,11 @@ a colon.
   tracker's chain register (13) and the insert engine's revisit check (19,
   97) in runs of the mutated build; the bank queue's push (18) needs 23
   queued lookups, which the top's credits never allow, and stays a
-  survivor (`runs/eco_repairs.rst`). Sign-off's mutant check has not yet
-  been run with the new bench outside CI.
+  survivor (`runs/eco_repairs.rst`). In a CI run on a clean clone of
+  `a43d6be` the slice's check caught 29 of 30 and 20 of 20, with 18 the
+  one survivor. The top's draw leaves one survivor, `k <= step` stuck at
+  1 in the insert engine of `u_slice2`, for which no test has been
+  written yet.
 - Top, first pass: DRC (12 markers of M9.W.5, the 15 um M9 straps; the
   grid now has groups of five 2 um straps, floorplan IR 16.40 mV against
   17.50, `runs/top_m9_groups.rst`); LVS (16 shorts from the slice's merged
