@@ -98,6 +98,70 @@ The first pass's route had taken 3 h 54 min with 12 threads and stood at
 2 violations at the end; this one shared the machine with the trials
 below, at the lowest priority.
 
+After routing, the same run took the top through its ECO stage (the
+stage of ``94f3bda``: 43 buffers in 55 slew nets, 1 cell swapped to a
+faster threshold for the one setup miss, 2 hold buffers; 97 nets routed
+again in 1,087 s with 45,000 held, the router ending at 1 violation),
+the final database and GDS. Both levels thus have a routed database and
+GDS from this ``make signoff``, the slice's stages resumed from earlier
+runs in the same checkout.
+
+Whole sign-off of the rebuilt top
+---------------------------------
+
+The run's own sign-off of the top (``-j 4``) was stopped and started again
+by hand in the same checkout with ``-j 14`` and ``--record`` and the same
+``-D`` views, for time; the project's checks that follow it in
+``scripts/signoff_all.sh`` were run by hand with the script's commands.
+Its items so far (every check but ``drc`` had reported when this was
+written)::
+
+    FAIL  electrical   11 of 17   slew/func/SS: 3 pins over; worst wire5119/A 0.3911 ns (at most 0.32), hold10916/Y 0.3855 ns
+    FAIL  slack        30 of 36   setup/func/SS: -0.041785 ns, req_vpn[27] to u_lookup_input.first_request[27]/D; 2 of 23318 endpoints miss
+                                  hold/func/SS -2.3 ps, hold/func/FF -0.9 ps (input ports), hold/shift SS/TT/FF -44.8/-24.8/-16.9 ps (rst_n to u_core_reset.stage1/D)
+    FAIL  clocks       16 of 17   only the stale pending row of the port skew, which now passes
+    OPEN  lvs          6 of 7     1 shorts: net10767 to net8135
+    FAIL  routing      4 of 10    Corner_Spacing M2 2, M3 7, M4 3; Lef58EolKeepOut M4 3; Short M2 1 (net10767 and net8135)
+    PASS  power, ir, gatesim, mutants, rtl, equiv, bench, coverage, crossings, parasitics, corners, sdc, constrained, exceptions, macros, structure, design, size, grid, placement, lock
+
+Against the first pass: LVS went from 16 shorts to 1 (the slice's port
+buffers), the slews from 63 pins at up to 390 ps to 3, and the port skew
+now passes; setup fell from +10.2 ps to -41.8 ps on an input-port path,
+and the hold misses moved to input ports and the reset synchroniser. The
+short and the routing rules come from the ECO routing step (the same
+kind as on the slice). The stale rows were removed from
+``signoff/pending`` and the new misses listed.
+
+The project's checks on the final databases::
+
+    scan-slice  SCAN PASS: 4 chains (4,380 scan flops)
+    scan-top    SCAN PASS: 20 chains (28,195 clk and 264 ring_clk scan flops)
+    check-slice 11 passed, 0 failed
+    check-top   12 passed, 1 failed: channels: 4 cells other than repeaters in the channels, e.g. _39017_
+                (SLVT 3.5%, starting utilisation 54.7% of the spine, bumps and pins pass)
+    ir-slice    VDD 0.220%, VSS 0.454% at 1.25 times the workload's power (share 0.50%): IR PASS
+    ir-top      VDD 2.315% + 0.220% = 2.535%, VSS 2.129% + 0.454% = 2.583% (limit 3.00%): IR PASS
+
+All IR figures are estimates, the SRAMs' power being the specification's.
+Flat timing across the hierarchy (``scripts/flat_timing.tcl``, func mode),
+worst paths from its reports:
+
+======= ========================================================== =========================================================
+corner  setup                                                      hold
+======= ========================================================== =========================================================
+SS      -19.4 ps, scan_in[13] to u_slice3/u_tracker.g_entry[19].tag -19.9 ps, req_region[8] to u_lookup_input.u_skid.data_out
+TT      +125.0 ps                                                  -6.9 ps, ins_frame[27] to u_insert_dispatch.held_frame[27]
+FF      +187.7 ps                                                  -6.6 ps, the same path
+======= ========================================================== =========================================================
+
+The script's closing summary printed its worst slacks in seconds with
+one decimal, so it read ``-0.0``; it now prints picoseconds, and run
+again at SS on the same build it closed with::
+
+    worst slack max -19.4 ps
+    worst slack min -19.9 ps
+    tns max -36.7 ps
+
 Why the ECO stage left net2188 over the slew limit
 --------------------------------------------------
 

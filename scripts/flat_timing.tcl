@@ -51,9 +51,10 @@ close $handle
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 set handle [open $report a]
+# STA's own units are seconds
 foreach side {max min} {
-  puts $handle "worst slack $side [format %.1f [sta::worst_slack_cmd $side]]"
+  puts $handle "worst slack $side [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]] ps"
 }
-puts $handle "tns max [format %.1f [sta::total_negative_slack_cmd max]]"
+puts $handle "tns max [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"
 close $handle
 puts [exec tail -3 $report]

@@ -11,9 +11,10 @@ node, with 28 SRAMs in all. It is built for ASAP7 at 850 MHz.
 
 ![Top level, routed](doc/images/elbe_mtt_final.png)
 
-The picture is the routed top of the first pass: the four slices at the
-corners, and the spine with the two pool SRAMs and the ROB banks between
-them, its routing reaching into the channel between the slices.
+The picture (`make readme-picture`) is the routed top that `make signoff`
+built at `94f3bda` on the rebuilt slice: the four slices at the corners,
+and the spine with the two pool SRAMs and the ROB banks between them,
+its routing reaching into the channels between the slices.
 
 **Status: not signed off.** Both levels go from RTL to GDS under make,
 and `make signoff` chains them with both sign-off runs and the project's
@@ -46,25 +47,30 @@ being worked out (`runs/eco_repairs.rst`).
 
 The same run rebuilt the top on that slice from its clock tree (its
 placement stood, since the slice's abstract kept its content): global
-routing with 0 overflow, setup +1.4 ps at SS and hold +10.0 ps on the
-global routes' estimates, and detailed routing to 0 violations in 4 h 05
-min with 14 threads (`runs/eco_repairs.rst`). Its ECO stage was running
-when this was written; the top's GDS, sign-off, flat timing and checks
-on the new slice are still to come. The routed top in the picture and the top's figures below are
-still the first pass. The RTL is frozen at `b10c23a`.
+routing with 0 overflow, detailed routing to 0 violations in 4 h 05 min
+with 14 threads, the ECO stage and GDS, so both levels now have a routed
+database and GDS from `make signoff` on a clean checkout (the slice's
+stages resumed from earlier runs in it). The top's whole sign-off, run
+by hand in that checkout with 14 jobs for time, read setup -41.8 ps on
+an input-port path, hold misses of up to -44.8 ps (the reset
+synchroniser in the shift mode), 3 slew pins, 1 LVS short and 16 routing
+violations from the ECO routing step, with power, IR, gate-level
+simulation, equivalence, mutants and coverage passing; flat timing read
+-19.4 ps setup and -19.9 ps hold at SS (`runs/eco_repairs.rst`). Every
+miss is in `signoff/pending`. The RTL is frozen at `b10c23a`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.176 ns | slice: setup slack +16.6 ps on the first pass, +10.5 ps rebuilt with the ECO stage, extracted, every mode and corner (sign-off); top: +10.2 ps (sign-off, first pass) | `signoff run` |
-| hold at FF | no violation | slice: +4.6 ps, rebuilt +3.6 ps (sign-off); top: -0.47 ps in the shift mode at SS, one endpoint (rst_n to the reset synchroniser), func passes (sign-off) | `signoff run` |
+| core clock at SS 0.63 V 100 C | 1.176 ns | slice: setup slack +16.6 ps on the first pass, +10.5 ps rebuilt with the ECO stage, extracted, every mode and corner (sign-off); top: +10.2 ps on the first pass, -41.8 ps rebuilt (req_vpn[27] to the lookup input register, 2 endpoints; sign-off); flat across the hierarchy -19.4 ps rebuilt | `signoff run`, `scripts/flat_timing.tcl` |
+| hold at FF | no violation | slice: +4.6 ps, rebuilt +3.6 ps (sign-off); top rebuilt: -0.9 ps at FF and -2.3 ps at SS on input ports in func, -44.8 ps (SS) to -16.9 ps (FF) from rst_n to the reset synchroniser in shift (sign-off); flat -19.9 ps (SS) to -6.6 ps (FF) | `signoff run`, `scripts/flat_timing.tcl` |
 | sustained lookups per cycle with 5% inserts | at least 1.0 | 1.0 | testbench run `workload` under `signoff` |
 | home-bucket hit latency | at most 14 cycles | 10 cycles | testbench run `workload` |
 | starting utilisation | 56% | slice 56.0%, top 54.7% over the spine (rounded to the block grid) | `make slice-check`, `scripts/check_floorplan.py` on the final top |
-| channels between slices | at most 10 um | 8.6 um; on the final top 3 logic cells stand in the channels (check fails) | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | slice 2.3%, top 3.5% (routed) | `make slice-check`, `scripts/check_floorplan.py` |
-| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | slice 0.53% VDD, 0.52% VSS on the first pass (over its 0.5% share); rebuilt slice 0.18% VDD, 0.36% VSS at the workload's power (sign-off); top 1.97% VDD, 1.80% VSS, with the slice 2.50% and 2.32% (pass); sign-off at the workload's power: top 1.57%; all estimates, the SRAM power being the specification's figures | `scripts/ir_static.py` |
+| channels between slices | at most 10 um | 8.6 um; on the rebuilt top 4 logic cells stand in the channels (check fails) | `scripts/check_floorplan.py` |
+| SLVT share | at most 32% of cells | slice 1.8%, top 3.5% (rebuilt, routed) | `make slice-check`, `scripts/check_floorplan.py` |
+| static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | rebuilt: slice 0.220% VDD, 0.454% VSS; top 2.315% VDD, 2.129% VSS; total 2.535% and 2.583% (pass); all estimates, the SRAM power being the specification's figures | `scripts/ir_static.py` |
 | power | | top 180.6 mW on the workload at TT, the slices at 36.2 mW each (sign-off) | `signoff run` |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 100% (29 of 30, 20 of 20; 90% / 95% before the bench tests of `a43d6be`), top 96.7% / 100%, from a CI run on a clean clone of `a43d6be` | `signoff run` (CI) |
 | coverage | 90% lines and branches | slice 100% / 98.7%, top 100% / 99.4% | `signoff run` (CI) |
