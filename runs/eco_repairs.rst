@@ -113,8 +113,10 @@ The run's own sign-off of the top (``-j 4``) was stopped and started again
 by hand in the same checkout with ``-j 14`` and ``--record`` and the same
 ``-D`` views, for time; the project's checks that follow it in
 ``scripts/signoff_all.sh`` were run by hand with the script's commands.
-Its items so far (every check but ``drc`` had reported when this was
-written)::
+Its verdict and items::
+
+    SIGNOFF FAIL elbe_mtt (not signed off): 23 passed; failed: routing, drc, slack, clocks, electrical; open: lvs, levels; not applicable: frozen, antenna, rebuilt, record
+    figures: ... cell_area_um2=7493.5 wire_length_um=4.4811e+05 power_mw=180.66 period_ns=1.176 setup_slack_ns=-0.041785 hold_slack_ns=-0.044849 timed_endpoints=46894 ...
 
     FAIL  electrical   11 of 17   slew/func/SS: 3 pins over; worst wire5119/A 0.3911 ns (at most 0.32), hold10916/Y 0.3855 ns
     FAIL  slack        30 of 36   setup/func/SS: -0.041785 ns, req_vpn[27] to u_lookup_input.first_request[27]/D; 2 of 23318 endpoints miss
@@ -122,11 +124,13 @@ written)::
     FAIL  clocks       16 of 17   only the stale pending row of the port skew, which now passes
     OPEN  lvs          6 of 7     1 shorts: net10767 to net8135
     FAIL  routing      4 of 10    Corner_Spacing M2 2, M3 7, M4 3; Lef58EolKeepOut M4 3; Short M2 1 (net10767 and net8135)
-    PASS  power, ir, gatesim, mutants, rtl, equiv, bench, coverage, crossings, parasitics, corners, sdc, constrained, exceptions, macros, structure, design, size, grid, placement, lock
+    FAIL  drc          3 of 6     M2.S.6 1, M3.S.6 11 (corner to corner, at the router's corner spacing places); M9.W.5 passes, its pending row is stale
+    PASS  power (180.66 mW at TT on the workload), ir, gatesim, mutants, rtl, equiv, bench, coverage, crossings, parasitics, corners, sdc, constrained, exceptions, macros, structure, design, size, grid, placement, lock
 
 Against the first pass: LVS went from 16 shorts to 1 (the slice's port
-buffers), the slews from 63 pins at up to 390 ps to 3, and the port skew
-now passes; setup fell from +10.2 ps to -41.8 ps on an input-port path,
+buffers), the slews from 63 pins at up to 390 ps to 3, the port skew
+now passes, and the M9 width markers are gone with the groups of 2 um
+straps; setup fell from +10.2 ps to -41.8 ps on an input-port path,
 and the hold misses moved to input ports and the reset synchroniser. The
 short and the routing rules come from the ECO routing step (the same
 kind as on the slice). The stale rows were removed from

@@ -37,6 +37,10 @@ slice, ECO stage trials     ECO route     n/a     n/a     n/a      n/a       0 (
 slice, rebuilt sign-off     final (s/o)   +10.5   0       +3.6     0         14    3,440 um2 cells  slice_signoff_eco.rst
 slice, third sign-off       final (s/o)   +10.5   0       +3.6     0         14    3,440 um2 cells  eco_repairs.rst
 ECO slew, channels, trials  ECO placement n/a     n/a     n/a      n/a       n/r   core 132.4x118.8 eco_repairs.rst
+top, rebuilt on new slice   detailed      n/r     n/r     n/r      0         0 (1) die 359.7x250.6  eco_repairs.rst
+                            route
+top, rebuilt sign-off       final (s/o)   -41.8   -61.1   -44.8 SS 0         n/r   die 359.7x250.6  eco_repairs.rst
+                                                          (shift)
 top, M9 strap groups        floorplan     n/a     n/a     n/a      n/a       n/r   die 359.7x250.6  top_m9_groups.rst
                             (IR)
 testbench on the RTL        simulation    n/a     n/a     n/a      n/a       n/a   n/a              bench_rtl.rst

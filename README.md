@@ -27,8 +27,7 @@ checks. The first pass is complete at both levels, built stage by stage:
   of `d0c9360` after it, without the ECO stage: whole `signoff run` FAIL,
   22 checks pass (setup +10.2 ps, IR 1.57%, power 180.6 mW, gate-level
   simulation, mutants, coverage); the misses are in `signoff/pending` and
-  `runs/top_signoff_first.rst`. This is still the routed top in the
-  picture.
+  `runs/top_signoff_first.rst`.
 
 A clean checkout has since rebuilt the slice under `make signoff` (the
 flow of `958e4e0` to detailed routing, 0 violations after 2 h 56 min,
@@ -53,9 +52,10 @@ database and GDS from `make signoff` on a clean checkout (the slice's
 stages resumed from earlier runs in it). The top's whole sign-off, run
 by hand in that checkout with 14 jobs for time, read setup -41.8 ps on
 an input-port path, hold misses of up to -44.8 ps (the reset
-synchroniser in the shift mode), 3 slew pins, 1 LVS short and 16 routing
-violations from the ECO routing step, with power, IR, gate-level
-simulation, equivalence, mutants and coverage passing; flat timing read
+synchroniser in the shift mode), 3 slew pins, 1 LVS short, 16 routing
+violations and 12 DRC corner markers from the ECO routing step, with
+power (180.7 mW), IR, gate-level simulation, equivalence, mutants and
+coverage passing: FAIL, 23 checks pass; flat timing read
 -19.4 ps setup and -19.9 ps hold at SS (`runs/eco_repairs.rst`). Every
 miss is in `signoff/pending`. The RTL is frozen at `b10c23a`.
 
@@ -71,7 +71,7 @@ miss is in `signoff/pending`. The RTL is frozen at `b10c23a`.
 | channels between slices | at most 10 um | 8.6 um; on the rebuilt top 4 logic cells stand in the channels (check fails) | `scripts/check_floorplan.py` |
 | SLVT share | at most 32% of cells | slice 1.8%, top 3.5% (rebuilt, routed) | `make slice-check`, `scripts/check_floorplan.py` |
 | static IR drop at 1.25 times workload power | 3% per rail (2.5% top, 0.5% slice at 1.25 times) | rebuilt: slice 0.220% VDD, 0.454% VSS; top 2.315% VDD, 2.129% VSS; total 2.535% and 2.583% (pass); all estimates, the SRAM power being the specification's figures | `scripts/ir_static.py` |
-| power | | top 180.6 mW on the workload at TT, the slices at 36.2 mW each (sign-off) | `signoff run` |
+| power | | top 180.7 mW on the workload at TT (rebuilt; 180.6 mW on the first pass), the slices at 36.2 mW each (sign-off) | `signoff run` |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 100% (29 of 30, 20 of 20; 90% / 95% before the bench tests of `a43d6be`), top 96.7% / 100%, from a CI run on a clean clone of `a43d6be` | `signoff run` (CI) |
 | coverage | 90% lines and branches | slice 100% / 98.7%, top 100% / 99.4% | `signoff run` (CI) |
 | slice size | 25,000 cells planned | 16,504 synthesised cells at `LOOKUPS_IN_FLIGHT` = 24 | `signoff run` |
@@ -183,25 +183,25 @@ a colon.
   one survivor. The top's draw leaves one survivor, `k <= step` stuck at
   1 in the insert engine of `u_slice2`, for which no test has been
   written yet.
-- Top, first pass: DRC (12 markers of M9.W.5, the 15 um M9 straps; the
-  grid now has groups of five 2 um straps, floorplan IR 16.40 mV against
-  17.50, `runs/top_m9_groups.rst`); LVS (16 shorts from the slice's merged
-  `pool_req_mask`/`pool_req_entry` nets, which the slice's ECO stage now
-  buffers apart); port skew 65.2 ps against 58.8 ps; slews (63 pins at SS,
-  worst 390 ps on `test_mode`); -0.47 ps hold in the shift mode;
-  `levels`. None of these fixes has reached a routed top yet.
-- The project's floorplan check on the final top: 3 logic cells in the
+- Top, rebuilt (`runs/eco_repairs.rst`): setup -41.8 ps from `req_vpn[27]`
+  to the lookup input register; hold -2.3 ps and -0.9 ps on input ports
+  and -44.8 ps (SS) to -16.9 ps (FF) from `rst_n` to the reset
+  synchroniser in the shift mode; 3 slew pins up to 391 ps (the ECO stage
+  of that run still repaired on wire-load models); from the ECO routing
+  step 1 LVS short, 15 corner and end-of-line violations and 12 DRC corner
+  markers; `levels`. The first pass's M9 width, LVS shorts, port skew and
+  most slews are gone.
+- The project's floorplan check on the rebuilt top: 4 logic cells in the
   channels between slices, put there by the clock tree stage; the ECO
   stage now moves them out (a trial on the first-pass top moved all
-  three), not yet in a signed-off top. The M4 wires inside the slice
-  outlines were all landings on slice pins (1,592 points), which the
-  check now allows.
-- Flat timing across the hierarchy on the first pass: setup -24.5 ps at
-  SS (a scan-input path), hold -31.0 ps (SS) to -5.5 ps (FF) from the
-  merged `pool_req_entry[0..3]` (`runs/top_signoff_first.rst`).
-- `make signoff` end to end in one run, with the top rebuilt on the new
-  slice: started at `94f3bda`, the top had been routed and was in its ECO
-  stage when this was written. Detailed routing dominates: a trial found neither the decap
+  three), which came after the run.
+- Flat timing across the hierarchy on the rebuilt top: setup -19.4 ps at
+  SS (a scan-input path into a slice), hold -19.9 ps (SS) to -6.6 ps (FF)
+  on input-port paths of the spine.
+- `make signoff` end to end in one session: at `94f3bda` it took the top
+  from its clock tree to GDS in about 5 h, with the slice resumed from
+  earlier runs, and the top's sign-off and checks were run by hand after
+  it for time. Detailed routing dominates: a trial found neither the decap
   fillers nor the M1 to M2 rail vias to be the cause of its time
   (`runs/eco_extraction.rst`).
 
@@ -214,6 +214,8 @@ tool lists the four SRAM models and wrappers, the ECO stage's timing
 set-up against global routing's, its port buffer against the clock
 tree's SRAM pin buffer, and its channel legalisation against the
 detailed placement stage's, none folded, since folding the last three
-would change the slice's stage scripts before routing. Scan, IR and flat timing
+would change the slice's stage scripts before routing; it also lists
+the new displacement scenario's bucket-filling loops against an older
+scenario's in the testbench, same in shape, not yet folded. Scan, IR and flat timing
 are the project's own scripts, listed in `make signoff`, and each has been
 seen to fail on a planted fault or a bad input (runs/).
