@@ -34,6 +34,9 @@ FLOORPLAN_elbe_mtt := flow/floorplan_spine.tcl
 MACROS_mtt_slice := flow/place_macros.py
 MACROS_elbe_mtt := flow/place_spine.py
 BUMPS_elbe_mtt := $(call stamp,flow/bumps/elbe_mtt.bumps)
+# pin stage of each level, the top's with its channel repeaters
+PINS_mtt_slice := 2_4_pins
+PINS_elbe_mtt := 2_4_repeaters
 # port clocks of the top
 CTS_elbe_mtt := $(call stamp,flow/port_clocks.tcl)
 
@@ -146,7 +149,11 @@ $(OUT)/2_3_grid.odb: $(OUT)/2_2_macros.odb $(call stamp,flow/power_grid.tcl flow
 $(OUT)/2_4_pins.odb: $(OUT)/2_3_grid.odb $(call stamp,flow/place_pins.py) $(PYTHON) $(FLOW)
 	$(call step,2_4_pins,$(ODBPY) flow/place_pins.py $< $@)
 
-$(OUT)/2_floorplan.odb: $(OUT)/2_4_pins.odb $(call stamp,flow/scan_swap.py) $(PYTHON) $(FLOW)
+# planned repeaters in the top's channel island
+$(OUT)/2_4_repeaters.odb: $(OUT)/2_4_pins.odb $(call stamp,flow/channel_repeaters.py) $(PYTHON) $(FLOW)
+	$(call step,2_4_repeaters,$(ODBPY) flow/channel_repeaters.py $< $@)
+
+$(OUT)/2_floorplan.odb: $(OUT)/$(PINS_$(LEVEL)).odb $(call stamp,flow/scan_swap.py) $(PYTHON) $(FLOW)
 	$(call step,2_5_scan_swap,$(ODBPY) flow/scan_swap.py $< $(OUT)/synchronisers.txt $@)
 
 # placement

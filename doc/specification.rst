@@ -580,6 +580,12 @@ both pool pin edges face east. The two ROB SRAMs stand back to back across
 the centre line. The two channels between the north and south slices are
 8.6 um wide and hold only repeaters. Requests and responses enter in the
 west channel mouth, and inserts and misses in the east one (M4 and M6).
+The insert inputs have the smallest budget (470 ps) and each gets a planned
+repeater (BUFx6f) in an island of 26 rows and 40 sites that the east
+channel keeps 44.4 um from the die's east edge, under an M5 strap pair that
+joins its rails to the channel's M6 straps. The island holds its taps and
+the 76 repeaters; the rest of it is blocked. The other channel wires run
+from their pins to the port buffers at the spine's end of the channel.
 The ring enters on the north edge, and clocks, resets and scan on the south
 edge.
 

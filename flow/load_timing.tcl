@@ -54,8 +54,31 @@ proc free_held_controls {} {
     set_false_path -from [get_ports $port]
   }
 }
+# The repairs give the checks at a hardened block's inputs a hold
+# uncertainty of their own (block_hold_uncertainty, in place of the
+# clock's). The block's timing model has no on-chip variation inside the
+# block and takes an ideal clock edge at its clock pin, where the top
+# delivers 32 to 51 ps at FF, so flat timing read a slice input's hold
+# 13.2 ps worse than the model did (the release run of 25849ee). Sign-off's
+# constraints are not changed by this; flat timing judges the result.
+proc block_hold_margin {} {
+  if {![info exists ::block_hold_uncertainty]} return
+  set pins {}
+  foreach master $::block_masters {
+    foreach inst [get_cells -quiet -filter "ref_name==$master" *] {
+      foreach port $::block_clock_pins {
+        lappend pins [get_pins [get_full_name $inst]/$port]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "block_hold_uncertainty: no clock pin of a block found"
+  }
+  set_clock_uncertainty -hold $::block_hold_uncertainty $pins
+}
 proc restore_constraints {} {
   read_sdc [dict get $::modes func]
+  block_hold_margin
   free_test_controls
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
@@ -66,4 +89,5 @@ proc repair_electrical {args} {
   repair_design {*}$args
   restore_constraints
 }
+block_hold_margin
 free_test_controls

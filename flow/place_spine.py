@@ -99,13 +99,37 @@ print(f"spine: x {spine_low / dbu:.3f} to {spine_high / dbu:.3f} um")
 
 # The channels are closed to placement for every stage by a blockage and
 # by cutting their rows, so that no tap or later cell stands there. The
-# port buffers and registers then stand at the spine's end of each channel,
-# and the pins drive the channel's 135 um unbuffered.
-for column in (west, east):
+# port buffers and registers stand at the spine's end of each channel.
+#
+# A column may keep an island of rows inside its channel for planned
+# repeaters (repeater_island: column, distance of the island's west end
+# from the die's east edge or of its east end from the west edge, and its
+# width in sites). The island stays open and its rows keep their taps; the
+# repeater stage fills it and blocks what the repeaters leave free. Only
+# rows clear of the blocks' halos are kept there, and none that ends on a
+# halo's edge, since the M5 straps stop short of that edge and pdngen then
+# finds the row's rail unconnected (PDN-0179).
+island = settings.list("repeater_island") if settings.has("repeater_island") else []
+for side, column in (("west", west), ("east", east)):
     lower, upper = sorted(column, key=lambda box: box.yMin())
     low_x = min(lower.xMin(), upper.xMin())
     high_x = max(lower.xMax(), upper.xMax())
-    odb.dbBlockage_create(block, low_x, lower.yMax(), high_x, upper.yMin())
+    closed = [(low_x, high_x)]
+    island_x = None
+    if island and island[0] == side:
+        width = int(island[2]) * site_width
+        if side == "east":
+            start = die.xMax() - microns(island[1])
+        else:
+            start = die.xMin() + microns(island[1]) - width
+        start = core.xMin() + (start - core.xMin()) // site_width * site_width
+        island_x = (start, start + width)
+        if not low_x < island_x[0] < island_x[1] < high_x:
+            raise SystemExit(f"repeater island {island} lies outside the {side} channel")
+        closed = [(low_x, island_x[0]), (island_x[1], high_x)]
+        print(f"channel: repeater island from x {island_x[0] / dbu:.3f} to {island_x[1] / dbu:.3f} um")
+    for closed_low, closed_high in closed:
+        odb.dbBlockage_create(block, closed_low, lower.yMax(), closed_high, upper.yMin())
     print(f"channel: y {lower.yMax() / dbu:.3f} to {upper.yMin() / dbu:.3f} um, "
           f"closed from x {low_x / dbu:.3f} to {high_x / dbu:.3f} um")
     for row in list(block.getRows()):
@@ -118,14 +142,16 @@ for column in (west, east):
         name, orient, origin_y = row.getName(), row.getOrient(), box.yMin()
         pieces = []
         if box.xMin() < low_x:
-            pieces.append((box.xMin(), (low_x - box.xMin()) // site_width))
+            pieces.append((f"{name}_0", box.xMin(), (low_x - box.xMin()) // site_width))
         if high_x < box.xMax():
             start = box.xMin() + -(-(high_x - box.xMin()) // site_width) * site_width
-            pieces.append((start, (box.xMax() - start) // site_width))
+            pieces.append((f"{name}_1", start, (box.xMax() - start) // site_width))
+        if island_x and box.yMin() > lower.yMax() + block_halo and box.yMax() < upper.yMin() - block_halo:
+            pieces.append((f"{name}_island", island_x[0], (island_x[1] - island_x[0]) // site_width))
         odb.dbRow.destroy(row)
-        for index, (start, sites) in enumerate(pieces):
+        for piece, start, sites in pieces:
             if sites > 0:
-                odb.dbRow_create(block, f"{name}_{index}", site, start, origin_y, orient, "HORIZONTAL",
+                odb.dbRow_create(block, piece, site, start, origin_y, orient, "HORIZONTAL",
                                  sites, site_width)
 
 

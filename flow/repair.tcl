@@ -7,7 +7,8 @@ estimate_parasitics -placement
 # Every edge pin gets a buffer of its own. At the mouth of a closed channel
 # the buffer stands at the channel's spine end, so the logic behind the
 # port is one load at the end of the channel's wire and repair sizes the
-# buffer for that wire.
+# buffer for that wire. A pin with a planned channel repeater keeps that
+# repeater as its buffer, since the net from the pin is untouchable.
 if {$port_buffers} {
   buffer_ports
 }

@@ -54,6 +54,16 @@ set spine_macros {
   {*u_reorder_buffer.g_bank*1*.u_ram.* MX centre_south}
 }
 
+# The insert inputs have 470 ps of budget and cross the east channel's
+# 145 um from the pin to the spine. Driven by the port's own driving cell
+# alone, they read up to 460 ps of slew and missed setup by 6.5 ps at SS.
+# Each gets a planned repeater in an island of rows 44 um from the east
+# edge: 40 sites that hold three BUFx6f a row beside the taps and span the
+# M5 strap pair at 314.5 um, which joins the island's rails to the M6
+# straps through the channel.
+set repeater_island {east 44.442 40}
+set channel_repeaters {{ins_*} BUFx6f_ASAP7_75t_R}
+
 # Pins by edge, from its south or west end. They stand only where no slice
 # meets the edge, in the mouths of the channels on the west and east and
 # along the spine on the north and south.
@@ -125,6 +135,12 @@ set setup_margin 50
 # Hold keeps a margin, since inside a block it reads a few ps worse in
 # flat timing than alone.
 set hold_margin 10
+# Checks at the slices' inputs take 28 ps of hold uncertainty in the
+# repairs, the constraints' 8 ps and 20 ps that the slice's timing model
+# leaves out (flow/load_timing.tcl). At FF, 40 of 656 slice inputs had
+# less than 20 ps of hold on the model in the release run of 25849ee.
+set block_clock_pins {clk}
+set block_hold_uncertainty 28
 # Hold repair may not cost setup here. Allowed to, it put 144 ps delay
 # cells at the start of the insert adder (setup -154 ps after the tree).
 set hold_setup_loss {}
