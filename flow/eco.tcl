@@ -225,15 +225,22 @@ set fill_masters [lsort -decreasing -integer -index 0 [lmap name $fill_cells {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_bottoms [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
 set taken {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE"} continue
-  set box [$inst getBBox]
+proc take_rows {box} {
+  global row_bottoms row_height taken
   foreach bottom $row_bottoms {
     if {$bottom >= [$box yMax]} break
     if {$bottom + $row_height > [$box yMin]} {
       dict lappend taken $bottom [list [$box xMin] [$box xMax]]
     }
   }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "NONE"} { take_rows [$inst getBBox] }
+}
+# Sites under a hard placement blockage (the repeater island's unused
+# sites) stay empty, as filler_placement leaves them.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getInstance] eq "NULL" && ![$blockage isSoft]} { take_rows [$blockage getBBox] }
 }
 set added 0
 foreach row [$block getRows] {
