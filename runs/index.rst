@@ -65,4 +65,10 @@ slice, release run of       final (s/o)   +5.7    0       +1.0     0         0  
 25849ee
 top, release run of 25849ee final (s/o)   -6.5    -16.3   +3.3     0         0     7,798 um2 cells  release_run.rst
 slice, second run, 46b3a6f  final (s/o)   +1.1    0       +0.6     0         0     3,481 um2 cells  release_run.rst
+top, insert repeaters       clock tree    +19.1   0       +10.0 FF n/r       n/r   die 357.6x250.6  top_insert_repeaters.rst
+(island trial)
+top, clean run of bc4ded9   ECO (stopped) n/r     n/r     n/r      n/r       n/r   die 357.6x250.6  top_insert_repeaters.rst
+slice, clean run of bc4ded9 final (s/o)   pass    0       pass     0         0     core 132.4x118.8 top_insert_repeaters.rst
+top, run of 3133b94 (cut    global route  met     0       n/r      0         0     die 357.6x250.6  top_insert_repeaters.rst
+off at ECO)
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

@@ -20,9 +20,27 @@ between the slices.
 **Status: the slice is signed off, the top is not.** `mtt_slice` reads
 `SIGNOFF PASS` (28 checks) in `RECORD=1 make signoff` of `46b3a6f` on the
 branch `release-1.0` (`runs/release_run.rst`, "Second run"): IR 0.18% /
-0.17%, setup +1.1 ps, hold +0.6 ps. That run was stopped in the top's
-second ECO round, before its sign-off, so the top's latest figures are those
-of the first run below.
+0.17%, setup +1.1 ps, hold +0.6 ps, and again from a clean build in the
+run of `bc4ded9` (`runs/top_insert_repeaters.rst`), whose logs were lost
+with its machine. The top has not completed a sign-off since the release
+run of `25849ee`, whose figures the table below gives:
+
+- Since then the insert port has planned repeaters (76 BUFx6f in an
+  island of rows in the east channel), which took the insert ports'
+  worst setup after the tree from +44.8 to +150.5 ps and their pin slew
+  from 188 to 67 ps in a trial on placement estimates, and the top's
+  repairs keep 28 ps of hold uncertainty at the slices' clock pins for the
+  flat hold miss (`runs/top_insert_repeaters.rst`).
+- The run of `bc4ded9` stopped in the top's first ECO round on 28 fillers
+  that the ECO put on the island's blocked sites (`DPL-0033`); `3133b94`
+  fixes the ECO's gap filler, and a trial on a placed top shows the old
+  lines failing on those 28 and the new ones passing.
+- The run of `3133b94` was cut off by the session's hand-in: the slice
+  was rebuilt to its final views, and the top routed with 0 violations and
+  passed the first ECO round's legality check; its sign-off, flat timing
+  and static IR are still to be run. The slice's sign-off on that build,
+  started by hand, had passed 24 of its check groups (every one that had
+  reported) at the hand-in, without a verdict.
 
 `make signoff` has now run end to end in one
 go, on a clean clone of `25849ee` with an empty `build/`, in
@@ -193,21 +211,14 @@ The misses of the whole sign-off runs stand in `signoff/pending`, each
 with its figure and the run that gave it, and the project's own checks'
 misses under keys without a colon. In the order that unblocks most:
 
-- The insert port's channel crossing. Its input pins at the east edge
-  drive 145 um of channel wire to the spine with the port's driving cell
-  alone, which gives the top's -6.5 ps of setup and all 11 slew pins.
-  Planned repeaters at the channel's mouth are the fix. Three earlier
-  attempts at a bay of rows there failed in legalisation, taps and the
-  grid (`runs/top_channels_closed.rst`), so a fourth needs its rows cut
-  to the tap and grid pitches.
-- Flat hold -9.9 ps at FF from the pool into `u_slice1`, which the
-  slice's timing model reads about 13 ps better than its netlist. A hold
-  margin at the top's slice inputs that covers the difference, or hold
-  repair on flat timing in the ECO, is the next trial.
-- The top's sign-off on the routed slice of the second run, and the
-  project's checks on that build (the slice's static IR among them).
-- The top's record figures are renewed by its next run with `RECORD=1`
-  (the slice's were written by the second run).
+- A whole `RECORD=1 make signoff` of `3133b94` or later to the end: the
+  top's sign-off with the insert repeaters, flat timing at SS, TT and FF
+  (the -6.5 ps setup and -9.9 ps hold rows in `signoff/pending` are from
+  `25849ee`), the top's static IR, and the top's record figures. Then
+  release 1.0 and `make handoff` from that build.
+- The miss outputs are the next east-channel crossing (+12.5 ps at
+  placement, +69 ps after the tree in the island trial); the first ECO
+  round of the `3133b94` run still found 14 slew nets up to 415 ps.
 - The tree stage does not repeat exactly. Two runs from the same placed
   top (byte-equal `3_place.odb`) wrote different `4_1_tree.odb` files and
   routed with 17,376 and 17,304 first-pass markers.
