@@ -69,6 +69,7 @@ top, insert repeaters       clock tree    +19.1   0       +10.0 FF n/r       n/r
 (island trial)
 top, clean run of bc4ded9   ECO (stopped) n/r     n/r     n/r      n/r       n/r   die 357.6x250.6  top_insert_repeaters.rst
 slice, clean run of bc4ded9 final (s/o)   pass    0       pass     0         0     core 132.4x118.8 top_insert_repeaters.rst
-top, run of 3133b94 (cut    global route  met     0       n/r      0         0     die 357.6x250.6  top_insert_repeaters.rst
-off at ECO)
+slice, run of 3133b94       final (s/o)   +1.1    0       +0.6     0         0     3,481 um2 cells  top_insert_repeaters.rst
+top, run of 3133b94 (ECO    detailed      met     0       n/r      0         0     die 357.6x250.6  top_insert_repeaters.rst
+stopped, DRT-1231) route
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================
