@@ -133,8 +133,10 @@ it. What it gave up to then:
   1,053 s with 0 violations left, ECO rounds 617 + 868 s). Its sign-off
   was started by hand on those views (``signoff run signoff/mtt_slice.toml
   -j 4`` into a folder of its own, without ``--record``), beside the
-  top's flow; the checks that had reported by the hand-in are listed in
-  the README, and the run's verdict was not reached.
+  top's flow. It read ``SIGNOFF PASS mtt_slice: 28 passed``: setup
+  +1.1 ps, hold +0.6 ps, wire 2.068e5 um, 36.25 mW, 3,481.1 um2 of cells,
+  as in the second run of ``46b3a6f``. Its figures were not written to
+  ``runs/signoff.csv`` (no ``--record``).
 * ``elbe_mtt`` built to ``5_2_route`` (global placement 534 s, repair
   104 s, detailed placement 101 s, tree 215 + 414 s, global route 458 s,
   detailed route 1,932 s, 0 violations left). Worst setup at ``3_place``
@@ -145,9 +147,15 @@ it. What it gave up to then:
     ECO: 157 cells new, resized or moved; 306 nets routed again
     ECO: 61527 fillers before, 61340 put back, 283 new in the gaps
 
-  with no ``DPL-0004`` and the legality check passed; it was in its
-  incremental detailed route (299 violations at 80% of the first pass)
-  at the hand-in. It still found 14 nets over or near the slew limit
+  with no ``DPL-0004`` and the legality check passed. Its incremental
+  detailed route (299 violations at 80% of the first pass) then stopped
+  the round::
+
+    [ERROR DRT-1231] Pin u_pool.g_ram\[0\].u_bucket.data_out\[185\]/SI does not have access point
+    Error: eco.tcl, 285 DRT-1231
+
+  on a scan input of a register in the pool's bucket output stage; the
+  cause is not yet read. Before the stop the round found 14 nets over or near the slew limit
   (up to 415.2 ps before repair) behind the ``_372xx`` and ``_447xx``
   drivers, and left 24 nets within 10% of the limit.
 

@@ -35,12 +35,13 @@ run of `25849ee`, whose figures the table below gives:
   that the ECO put on the island's blocked sites (`DPL-0033`); `3133b94`
   fixes the ECO's gap filler, and a trial on a placed top shows the old
   lines failing on those 28 and the new ones passing.
-- The run of `3133b94` was cut off by the session's hand-in: the slice
-  was rebuilt to its final views, and the top routed with 0 violations and
-  passed the first ECO round's legality check; its sign-off, flat timing
-  and static IR are still to be run. The slice's sign-off on that build,
-  started by hand, had passed 24 of its check groups (every one that had
-  reported) at the hand-in, without a verdict.
+- In the run of `3133b94` the slice, rebuilt from scratch, reads
+  `SIGNOFF PASS` (28 checks; setup +1.1 ps, hold +0.6 ps) in a sign-off
+  started by hand on its final views. The top routed with 0 violations
+  and passed the first ECO round's legality check, but that round's
+  incremental detailed route stopped on `DRT-1231` (no access point for
+  `u_pool.g_ram[0].u_bucket.data_out[185]/SI`), so the top's sign-off,
+  flat timing and static IR are still to be run.
 
 `make signoff` has now run end to end in one
 go, on a clean clone of `25849ee` with an empty `build/`, in
@@ -211,6 +212,9 @@ The misses of the whole sign-off runs stand in `signoff/pending`, each
 with its figure and the run that gave it, and the project's own checks'
 misses under keys without a colon. In the order that unblocks most:
 
+- The top's first ECO round stops on `DRT-1231` (pin access of a
+  register in the pool's bucket output stage): read the cause and fix the
+  ECO (`runs/top_insert_repeaters.rst`).
 - A whole `RECORD=1 make signoff` of `3133b94` or later to the end: the
   top's sign-off with the insert repeaters, flat timing at SS, TT and FF
   (the -6.5 ps setup and -9.9 ps hold rows in `signoff/pending` are from
