@@ -199,6 +199,16 @@ the top takes a result in any cycle. ``result_handoff`` is asserted in the
 same cycle as the ``pool_req_valid`` of the follow request that carries the
 lookup.
 
+The top must send no lookup until the slice's init sweep has finished
+(256 cycles after the slice leaves reset), because the bank belongs to the
+sweep until then and the lookups would queue without being served. The
+credits alone then no longer bound the bank queue. A sender that keeps all
+24 credits busy from the end of the sweep fills at most 20 of the queue's
+slots, since a lookup's credit comes back 5 cycles after its bank grant and
+the insert engine takes at most one bank cycle in any 9. The top meets the
+rule by holding ``req_ready`` low until the sweep and the ``CONTROL``
+replay have finished.
+
 Operations
 ^^^^^^^^^^
 

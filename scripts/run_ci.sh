@@ -8,10 +8,11 @@ mkdir -p $log_dir
 source scripts/tally.sh
 
 # short checks in turn
-for name in model fourstate; do
+for name in model fourstate invariants; do
   case $name in
     model) command=(python3 -m pytest -q -p no:cacheprovider tests/test_model.py) ;;
     fourstate) command=(bash tests/fourstate/run.sh) ;;
+    invariants) command=(bash tests/invariants/run.sh) ;;
   esac
   "${command[@]}" > "build/ci/$name.log" 2>&1
   status=$?
