@@ -290,7 +290,8 @@ for {set attempt 1} {1} {incr attempt} {
   # The error's message holds only its code, so the pin is read from a copy
   # of the router's output.
   set route_log $out/reports/${stage}_route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $out/reports/${stage}_route_drc.rpt -verbose 1}} message]} break
+  set route [list detailed_route -output_drc $out/reports/${stage}_route_drc.rpt -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} break
   set handle [open $route_log]
   set pin_name ""
   regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle] -> pin_name
