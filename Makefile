@@ -129,7 +129,7 @@ global-place: floorplan $(OUT)/3_2_scan_chains.odb $(OUT)/3_1_global_place.png
 place: global-place $(OUT)/3_place.odb $(OUT)/3_3_repair.png $(OUT)/3_place.png
 cts: place $(OUT)/4_cts.odb $(OUT)/4_cts.png
 route: cts $(OUT)/5_2_route.odb $(OUT)/5_1_global_route.png $(OUT)/5_2_route.png
-eco: route $(OUT)/5_4_eco.odb $(OUT)/5_4_eco.png
+eco: route $(OUT)/5_5_eco.odb $(OUT)/5_5_eco.png
 final: eco $(OUT)/6_final.gds $(OUT)/6_final.png
 
 # synthesis
@@ -200,8 +200,18 @@ $(OUT)/reports/5_4_eco_before.spef: $(OUT)/5_3_eco.odb $(call stamp,flow/extract
 $(OUT)/5_4_eco.odb: $(OUT)/5_3_eco.odb $(OUT)/reports/5_4_eco_before.spef $(call stamp,flow/eco.tcl) $(FLOW) $(TIMING) $(LIBS_$(LEVEL))
 	$(call step,5_4_eco,env ECO_INPUT=$< ECO_SPEF=$(word 2,$^) ECO_OUTPUT=$@ ECO_SLEW_MARGIN=0 $(OPENROAD) flow/eco.tcl)
 
+# A third round, since the second round's routing also moves untouched
+# nets: in the run of 53b97b4 it shortened the wire of the top's input
+# req_vpn[5] (20.7 to 16.8 fF), and that port's hold went from -0.5 to
+# -14.6 ps at SS after the round.
+$(OUT)/reports/5_5_eco_before.spef: $(OUT)/5_4_eco.odb $(call stamp,flow/extract.tcl) $(FLOW)
+	$(call step,5_5_extract,env DATABASE=$< SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(OUT)/5_5_eco.odb: $(OUT)/5_4_eco.odb $(OUT)/reports/5_5_eco_before.spef $(call stamp,flow/eco.tcl) $(FLOW) $(TIMING) $(LIBS_$(LEVEL))
+	$(call step,5_5_eco,env ECO_INPUT=$< ECO_SPEF=$(word 2,$^) ECO_OUTPUT=$@ ECO_SLEW_MARGIN=0 $(OPENROAD) flow/eco.tcl)
+
 # final views and stream
-$(OUT)/6_final.odb: $(OUT)/5_4_eco.odb $(call stamp,flow/final.tcl) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))
+$(OUT)/6_final.odb: $(OUT)/5_5_eco.odb $(call stamp,flow/final.tcl) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))
 	$(call step,6_final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_final.gds: $(OUT)/6_final.odb $(call stamp,flow/gds.py) $(GDS_$(LEVEL))

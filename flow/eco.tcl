@@ -84,7 +84,11 @@ proc slew_drivers {} {
 # when its net is over the limit itself, which then steps up in turn, and
 # is left when its net is over the margin alone.
 set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f}
+# A driver gets one buffer a round. Its net keeps the extracted wire of
+# the whole net after the insertion, so its slew reads as before, and the
+# run of 3133b94 strung six buffers after one driver.
 set sized {}
+set buffered {}
 set inserted 0
 set left {}
 for {set round 1} {$round <= [llength $buffer_ladder]} {incr round} {
@@ -101,17 +105,18 @@ for {set round 1} {$round <= [llength $buffer_ladder]} {incr round} {
       replace_cell $cell ${next}_$vt
       dict set sized $name ${next}_$vt
       incr stepped
-    } elseif {$slew > $slew_limit} {
+    } elseif {$slew > $slew_limit && ![dict exists $buffered $name]} {
       set box [$inst getBBox]
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
       # the resizer appends its own count to the names given
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net \
         -location [list $x $y] -buffer_name eco_slew_ -net_name eco_slew_net_
+      dict set buffered $name 1
       incr inserted
       puts "ECO: a BUFx4 (eco_slew_*) after $name for $slew ps of slew"
       incr stepped
-    } else {
+    } elseif {![dict exists $buffered $name]} {
       dict set left $name "$slew ps"
     }
   }
@@ -126,6 +131,92 @@ dict for {name master} $sized {
   puts "ECO: $name sized to $master for slew"
 }
 restore_constraints
+
+# port registers' clock gates
+# Sign-off holds the registers on port paths within 5% of the period of
+# the clock's mean arrival at every corner. The tree balanced some gated
+# branches late, so their port registers came within 0.4 ps of that limit
+# or over it (0.5 ps over at SS), and a port input into one of them missed
+# hold by 14.6 ps against its budget at the mean. The clock gate of each
+# register later than the limit less a margin steps up a size, until none
+# is left or the gates are at the top of the ladder.
+set port_clock_margin 10.0
+set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+proc port_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in $::test_controls} continue
+    set port
+  }]
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    dict set names [sta::get_full_name [$pin instance]] 1
+  }
+  return $names
+}
+# first clock gate above a clock pin, through clock buffers
+proc clock_gate_of {pin} {
+  for {set level 0} {$level < 12} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} { return "" }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} { return $cell }
+    if {![string match BUF* $master]} { return "" }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+set port_names [port_registers]
+puts "ECO: [dict size $port_names] registers on port paths"
+foreach clock [all_clocks] {
+  if {[get_property $clock is_virtual]} continue
+  set limit [expr {0.05 * [get_property $clock period] - $port_clock_margin}]
+  for {set step 1} {$step < [llength $gate_ladder]} {incr step} {
+    lassign [::clock_arrival::measure $clock] clock_name pins means
+    set gates {}
+    dict for {pin corners} $pins {
+      if {![dict exists $port_names [sta::get_full_name [$pin instance]]]} continue
+      dict for {corner time} $corners {
+        set late [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+        if {$late <= $limit} continue
+        set gate [clock_gate_of [get_pins [sta::get_full_name $pin]]]
+        if {$gate eq ""} {
+          puts "ECO: [sta::get_full_name $pin] is [format %.1f $late] ps late at $corner with no clock gate above it"
+          continue
+        }
+        set gate_name [get_full_name $gate]
+        if {![dict exists $gates $gate_name] || [dict get $gates $gate_name] < $late} {
+          dict set gates $gate_name $late
+        }
+      }
+    }
+    set stepped 0
+    dict for {gate_name late} $gates {
+      set gate [get_cells $gate_name]
+      if {![regexp {^(ICGx[0-9]+)_(ASAP7_75t_[A-Z]+)$} [get_property $gate ref_name] -> size vt]} continue
+      set next [lindex $gate_ladder [expr {[lsearch -exact $gate_ladder $size] + 1}]]
+      if {$next eq ""} {
+        puts "ECO: $gate_name is the largest clock gate, its port registers [format %.1f $late] ps late"
+        continue
+      }
+      replace_cell $gate ${next}_$vt
+      puts "ECO: $gate_name stepped to ${next}_$vt, its port registers [format %.1f $late] ps late against [format %.1f $limit]"
+      incr stepped
+    }
+    if {!$stepped} break
+  }
+}
+
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 0 {*}$hold_setup_loss -max_buffer_percent 5

@@ -1,6 +1,6 @@
 # Final database, netlist, parasitics and stream inputs
 source flow/setup.tcl
-read_db $out/5_4_eco.odb
+read_db $out/5_5_eco.odb
 global_connect
 check_placement -verbose
 write_db $out/6_final.odb
