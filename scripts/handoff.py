@@ -468,8 +468,8 @@ class Handoff:
     def clear(self):
         build = self.build.resolve()
         out = self.out.resolve()
-        owned = [build] + [build / name for name in LEVELS + ("signoff",)]
-        if any(out == folder or folder in out.parents for folder in owned):
+        owned = [build / name for name in LEVELS + ("signoff",)]
+        if out == build or any(out == folder or folder in out.parents for folder in owned):
             raise HandoffError(f"the hand-off folder {out} lies in the build's own files")
         for name in LEVELS + ("logs", "work", "readback.txt"):
             path = self.out / name
