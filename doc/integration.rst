@@ -44,10 +44,9 @@ pins are on the north edge and the clock, reset and scan pins on the south
 edge, both along the spine (M5 and M7). The supply pins are the M9 straps
 under the bumps (see Power below).
 
-The release build that the figures in these notes come from (commit
-``94f3bda``) was made on the earlier outline of 359.748 x 250.584 um, with
-a 90.72 um spine. Pin sides and layers and the kind of grid are the same
-on both outlines.
+The figures in these notes come from the build of release 1.0 (commit
+``8b9f0e3``) on the outline of 357.588 x 250.584 um with an 88.56 um
+spine.
 
 Ports
 -----
@@ -217,15 +216,14 @@ corner.
 
 .. figure:: images/bump_map.png
 
-   Bumps over the floorplan of the release build (``2_floorplan.odb`` of
-   ``94f3bda``, 359.748 x 250.584 um) with that commit's bump map. VDD is
+   Bumps over the floorplan of release 1.0 (``2_floorplan.odb`` of
+   ``8b9f0e3``, 357.588 x 250.584 um) with the committed bump map. VDD is
    red and VSS blue. The pale stripes are the M9 strap groups, VSS west and
    VDD east of each bump column. The straps in full colour inside a pad are
    where that bump feeds its group. The four slices are the light grey
    blocks at the corners. The spine's pool SRAMs (north and south) and
-   reorder buffer SRAMs (centre) are the dark grey ones. The committed map
-   for the corrected outline has the same 35 bumps on the same nets, each
-   1.08 um further west. The picture was drawn in that checkout by
+   reorder buffer SRAMs (centre) are the dark grey ones. The picture was
+   drawn in the release run's checkout by
    ``flow/bumps/bump_picture.py build/elbe_mtt/2_floorplan.odb
    doc/images/bump_map.png`` (``LEVEL=elbe_mtt``, in ``openroad -python``).
 
@@ -256,9 +254,9 @@ The Elbe-MTT static IR drop report gives them per level with their power.
 ============ ======== ======== =====================
 level        VDD      VSS      allowed at 1.25 times
 ============ ======== ======== =====================
-top          2.315%   2.129%   2.5%
-slice        0.220%   0.454%   0.5%
-total        2.535%   2.583%   3%
+top          2.300%   2.204%   2.5%
+slice        0.220%   0.216%   0.5%
+total        2.520%   2.420%   3%
 ============ ======== ======== =====================
 
 These figures are estimates, since half the power is the specification's
@@ -302,22 +300,17 @@ What was run and what was not
   slice's 36.2 mW. They are estimates.
 - LVS comes from the sign-off run alone. The flow has no LVS run that
   works with the tools as installed, so there is no second LVS figure.
-- The design is not signed off. In the release run of ``25849ee``, the
-  first ``make signoff`` of both levels in one go on the corrected outline,
-  the whole sign-off runs read FAIL, with 27 checks passing in the slice
-  and 23 in the top. The open items stand in ``signoff/pending`` with
-  their figures.
-- The slice fails IR (VSS 0.446% against its 0.4% share) on one rail under
-  two SRAMs that the grid left without vias. The flow now connects it,
-  and the fix is not yet through a whole sign-off run. Routing, DRC, LVS,
-  slew and every slack pass (setup +5.7 ps, hold +1.0 ps).
-- The top fails setup by -6.5 ps and slew on 11 pins, all on the insert
-  port's nets, whose pins drive the east channel's wire themselves. Its
-  routing, DRC, LVS and hold (+3.3 ps) pass.
-- Flat timing across the hierarchy reads the same -6.5 ps of setup and
-  -9.9 ps of hold at FF on a pool reply into ``u_slice1``. The slice's
-  timing model reads that crossing about 13 ps better than its netlist.
+- Both levels are signed off in release 1.0, the ``make signoff`` run of
+  ``8b9f0e3`` from a clean checkout. ``mtt_slice`` passes 28 checks and
+  ``elbe_mtt`` 30, and the project's floorplan, scan shift, IR and flat
+  timing checks pass. The views of the hand-off come from that build.
+- Timing margins are small. Setup is +1.1 ps in the slice and +3.8 ps at
+  the top, and hold +0.6 ps in the slice and +1.0 ps at the top at FF.
+  Flat timing across the hierarchy reads +3.8 ps of setup at SS and
+  +1.0 ps of hold at FF. A chip that puts more load or delay on a port
+  than the budgets in the port tables allow will not keep these.
+- The port registers stand within 50.8 ps of the clock's mean arrival
+  at SS, against the 58.8 ps that the port budgets assume.
 - The IR figures of the tables above come from the routed databases of
-  ``94f3bda``. The sign-off runs of ``25849ee`` read 0.18% and 0.45% (VDD,
-  VSS) in the slice and 1.98% and 1.89% at the top at the workload's
-  power.
+  release 1.0. Sign-off's own analysis reads 0.18% and 0.17% (VDD, VSS)
+  in the slice and 1.98% and 1.89% at the top at the workload's power.

@@ -3,10 +3,10 @@ Elbe-MTT static IR drop
 
 We analysed the static IR drop of both levels of Elbe-MTT per rail, at
 1.25 times the peak-workload power, on the grid as built. The databases
-are the routed ones of commit ``94f3bda`` (``6_final.odb`` of
-``mtt_slice`` and ``elbe_mtt``, on the earlier outline of 359.748 x
-250.584 um), which are not signed off. The power is the one that the
-sign-off runs of that build measured on the testbench's sustained
+are those of release 1.0, the ``make signoff`` run of ``8b9f0e3``
+(``6_final.odb`` of ``mtt_slice`` and ``elbe_mtt``, on the outline of
+357.588 x 250.584 um), which are signed off. The power is the one that
+the sign-off runs of that build measured on the testbench's sustained
 workload. Every figure rests in part on the specification's SRAM power
 estimates and is therefore an estimate.
 
@@ -38,12 +38,12 @@ slice at the slice's total.
 ======================= ============= ============ =====================
 power (mW, at 1.0)      ``mtt_slice`` ``elbe_mtt`` estimate
 ======================= ============= ============ =====================
-standard cells          2.69          8.06         no
+standard cells          2.71          7.96         no
 SRAMs, Liberty          14.54         9.67         no
 SRAMs, estimate         19.00         18.00        yes
-4 slices                              144.94       76.00 of it
-total                   36.23         180.66       52% of each
-analysed (1.25 times)   45.29         225.83
+4 slices                              145.01       76.00 of it
+total                   36.25         180.63       52% of each
+analysed (1.25 times)   45.32         225.79
 ======================= ============= ============ =====================
 
 Results
@@ -61,17 +61,15 @@ level       rail  worst mV worst % share %  where
 slice       VDD   1.54     0.220   0.50     meta SRAM of bank 0
                                             (``u_bank.g_bank[0].u_meta.u_macro``, pin at
                                             92.308, 98.928 um)
-slice       VSS   3.17     0.454   0.50     clock root buffer ``delaybuf_8_clk`` at the top of
-                                            the logic band under the SRAM row (82.674,
-                                            34.020 um)
-top         VDD   16.21    2.315   2.50     ``u_slice2``, the south-west slice (67.257,
+slice       VSS   1.51     0.216   0.50     the same SRAM (pin at 92.308, 98.544 um)
+top         VDD   16.10    2.300   2.50     ``u_slice2``, the south-west slice (67.257,
                                             62.307 um)
-top         VSS   14.91    2.129   2.50     ``u_slice3``, the south-east slice (292.491,
+top         VSS   15.43    2.204   2.50     ``u_slice3``, the south-east slice (290.331,
                                             62.691 um)
 =========== ===== ======== ======= ======== =================================================
 
-At the top, the worst drop at the spine's cells is 7.89 mV (VDD) and
-10.11 mV (VSS), and at its SRAMs 9.46 mV and 7.08 mV. The slices thus set
+At the top, the worst drop at the spine's cells is 7.62 mV (VDD) and
+13.08 mV (VSS), and at its SRAMs 10.14 mV and 7.55 mV. The slices thus set
 the figure.
 
 The total adds the slice's worst drop to the top's worst, as the shares of
@@ -80,25 +78,21 @@ the limit do, although the two lie at different places.
 ===== ============= ============= ============= ============ =======
 rail  top           slice         total         limit        verdict
 ===== ============= ============= ============= ============ =======
-VDD   2.315%        0.220%        2.535%        3.00%        pass
-VSS   2.129%        0.454%        2.583%        3.00%        pass
+VDD   2.300%        0.220%        2.520%        3.00%        pass
+VSS   2.204%        0.216%        2.420%        3.00%        pass
 ===== ============= ============= ============= ============ =======
 
-Both levels are within their shares. The closest are the top's VDD at 93%
-of its share and the slice's VSS at 91%.
+Both levels are within their shares. The closest is the top's VDD at 92%
+of its share.
 
-These are the figures that ``make slice-ir-static top-ir-static`` wrote in
-the release run (record "ECO stage: slew on extracted wires, channels, and
-neighbours of new wires"). Our run reproduced them to the last digit.
+``make signoff`` wrote the same figures in its IR step of that run.
 
-Sign-off's analysis of the same databases reads 0.176% VDD and 0.363% VSS
-in the slice, at the same two places, and 1.998% VDD (``u_slice2``) and
-1.844% VSS (``u_slice1``) at the top. These are at the workload's power,
-against the shares of 0.4% and 2.0%. At 1.25 times they are 0.220% and
-0.454% in the slice and 2.497% and 2.305% at the top, which puts the top's
-VDD 0.003 points inside its share. Sign-off uses layer resistances of its
-own, about 12% higher on M9 than ours according to the record "Top
-floorplan, grid and placement".
+Sign-off's analysis of the same databases reads 0.176% VDD and 0.172% VSS
+in the slice, at the same SRAM, and 1.979% VDD (``u_slice2``) and 1.894%
+VSS (``u_slice1``) at the top. These are at the workload's power, against
+the shares of 0.4% and 2.0%. Sign-off uses layer resistances of its own,
+about 12% higher on M9 than ours according to the record "Top floorplan,
+grid and placement".
 
 Drop maps
 ---------
@@ -106,7 +100,7 @@ Drop maps
 .. figure:: images/ir_mtt_slice.png
 
    Slice, VDD on the left and VSS on the right, from the routed slice of
-   ``94f3bda``. Each instance is drawn in the colour of its worst supply
+   release 1.0. Each instance is drawn in the colour of its worst supply
    pin, from dark blue (no drop) to red (3.50 mV, the slice's share at
    1.25 times), with a tick on the bar at each quarter. The six SRAMs
    stand along the north edge, and the ring marks the worst instance of
@@ -115,7 +109,7 @@ Drop maps
 .. figure:: images/ir_elbe_mtt.png
 
    Top, VDD on the left and VSS on the right, from the routed top of
-   ``94f3bda``, on the same scale up to 17.50 mV (the top's share at 1.25
+   release 1.0, on the same scale up to 17.50 mV (the top's share at 1.25
    times). Each slice is one load with one voltage and is drawn in a single
    colour. The spine's cells and its four SRAMs lie between the slice
    columns, and the ring marks the worst instance of each rail.
@@ -123,10 +117,9 @@ Drop maps
 How the figures were made
 -------------------------
 
-We ran ``scripts/ir_static.py`` of this commit from a checkout of
-``94f3bda`` with its build. Its figures and report lines are those of the
-script at ``94f3bda``. It only adds the drop map and the worst instance's
-place under ``--image``.
+We ran ``scripts/ir_static.py`` in the checkout of the release run, with
+its build, to draw the maps; its figures equal those of the run's own IR
+step.
 
 ::
 
@@ -140,8 +133,6 @@ place under ``--image``.
 Both runs had ``PYTHONPATH=flow``, as the Makefile sets it. The slice takes
 about a minute and the top about three.
 
-Not covered here are dynamic drop, drop at corners other than TT, and the
-grid of the corrected outline (357.588 x 250.584 um), which has not yet
-been routed and analysed. The SRAM power figures are full-activity
+Not covered here are dynamic drop and drop at corners other than TT. The SRAM power figures are full-activity
 estimates, while the workload keeps a bank busy about a third of the
 cycles, well below full activity.

@@ -63,3 +63,34 @@ the DEF and the kit's own layouts already carry.
 Not covered: an SDC cut exactly at a line break with its clock lines kept
 reads cleanly, and only the checksum comparison of a normal run catches
 it (``--read-back-only`` skips that comparison).
+
+Hand-off of the signed-off build of 8b9f0e3
+-------------------------------------------
+
+``make handoff`` first stopped at once on that build: its own guard
+refused the default folder ``build/handoff`` as lying in the build's
+files, since it counted ``build/`` itself among the folders that the
+hand-off must not write into. ``06c8e38`` refuses only ``build/`` itself
+and the levels' and sign-off's folders. The fixed script was pulled into
+the run's checkout, which changed no file that the build reads, and
+``make handoff`` then collected both levels and read every view back in
+138 s:
+
+::
+
+    PASS elbe_mtt_lef_lib (14 s)
+    PASS elbe_mtt_netlist_spef_func (55 s)
+    PASS elbe_mtt_netlist_shift (10 s)
+    PASS mtt_slice_lef_lib (15 s)
+    PASS mtt_slice_netlist_spef_func (34 s)
+    PASS mtt_slice_netlist_shift (8 s)
+    PASS mtt_slice_gds (1 s)
+    PASS elbe_mtt_gds (6 s)
+        mtt_slice: 4 copies, 114 cells under it, drawn as in mtt_slice.gds
+
+The manifests name the checkout's commit at hand-off time, ``06c8e38``,
+with ``runs/signoff.csv`` modified by the run's ``RECORD=1``; the
+databases were built by ``8b9f0e3``, which differs from it only in
+``scripts/handoff.py``. After the change the guard still refuses
+``--out build/elbe_mtt/handoff_test`` and ``--out build`` (exit 1, tried
+on the same build).

@@ -72,4 +72,10 @@ slice, clean run of bc4ded9 final (s/o)   pass    0       pass     0         0  
 slice, run of 3133b94       final (s/o)   +1.1    0       +0.6     0         0     3,481 um2 cells  top_insert_repeaters.rst
 top, run of 3133b94 (ECO    detailed      met     0       n/r      0         0     die 357.6x250.6  top_insert_repeaters.rst
 stopped, DRT-1231) route
+slice, run of 53b97b4       final (s/o)   +1.1    0       +0.6     0         0     3,481 um2 cells  top_eco_closure.rst
+top, run of 53b97b4         final (s/o)   +0.4    0       -14.6 SS 0         0     7,800 um2 cells  top_eco_closure.rst
+slice, run of 8b9f0e3       final (s/o)   +1.1    0       +0.6     0         0     3,481 um2 cells  top_eco_closure.rst
+(signed off)
+top, run of 8b9f0e3 (signed final (s/o)   +3.8    0       +1.0     0         0     7,799 um2 cells  top_eco_closure.rst
+off)
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

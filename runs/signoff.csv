@@ -1,19 +1,19 @@
 name,figure,value
 elbe_mtt,bench_hit_latency_cycles,10
 elbe_mtt,bench_lookups_per_cycle,1
-elbe_mtt,cell_area_um2,7493.46
-elbe_mtt,core_area_um2,88824.9
-elbe_mtt,die_area_um2,90147.1
-elbe_mtt,excepted_endpoints,748
-elbe_mtt,exceptions,16
-elbe_mtt,hold_slack_ns,-0.044849
+elbe_mtt,cell_area_um2,7799.28
+elbe_mtt,core_area_um2,88288.3
+elbe_mtt,die_area_um2,89605.8
+elbe_mtt,excepted_endpoints,768
+elbe_mtt,exceptions,17
+elbe_mtt,hold_slack_ns,0.000976
 elbe_mtt,max_delays_ns,6.176
 elbe_mtt,period_ns,1.176
-elbe_mtt,power_mw,180.661
-elbe_mtt,setup_slack_ns,-0.041785
+elbe_mtt,power_mw,180.632
+elbe_mtt,setup_slack_ns,0.003778
 elbe_mtt,synth_cells,39715
-elbe_mtt,timed_endpoints,46894
-elbe_mtt,wire_length_um,448106
+elbe_mtt,timed_endpoints,46874
+elbe_mtt,wire_length_um,488496
 mtt_slice,bench_hit_latency_cycles,10
 mtt_slice,bench_lookups_per_cycle,1
 mtt_slice,cell_area_um2,3481.06
