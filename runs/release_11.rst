@@ -143,8 +143,18 @@ A second partial run on the same top read ``drc`` 3 of 3, ``lvs`` 7 of 7,
 ``placement``, ``grid``, ``macros``, ``parasitics``, ``corners``, ``sdc``,
 ``constrained`` and ``exceptions`` passing, and ``clocks`` failing on the
 base's own spare flops (65.9 ps against 60 at TT on
-``spare_78_ring_flop/CLK``, 3 pins), which the later bases mend. Gate
-simulation, power, IR and the function group were not run on it.
+``spare_78_ring_flop/CLK``, 3 pins), which the later bases mend. A third
+partial run on the same top (``signoff run signoff/elbe_mtt_eco.toml
+--only gatesim,power,ir,antenna -j 4`` in the trial's checkout of ``0e559ec``)
+passed ``gatesim`` 24 of 24 (all twelve bench runs on the synthesised and
+the final netlist), ``power`` 4 of 4 and ``ir`` 2 of 2. Its power figure,
+35.7 mW, leaves the slices out: sign-off adds each slice's power from
+the slice's own sign-off report, and that run's build had none. The base
+run's top read 181.0 mW, of which 145.3 mW are four times the slice's
+36.3 mW. The
+function group (bench, coverage, mutants) was not run on that top; the
+changed RTL's bench, coverage and mutants had passed before at both
+levels.
 
 ``doc/images/elbe_mtt_change_trial.png`` is that trial's final top, drawn
 by ``flow/image.tcl``. The trial ran on a base whose ``clocks`` check
