@@ -71,11 +71,18 @@ if {[info exists port_clock_window]} {
 
 # spare flops onto the free tree
 #
-# Each spare flop gets a clock buffer of its own beside it, fed from the
-# nearest pin of any net of its clock's tree that no clock gate drives.
-# The slice has few ungated leaves, and hung on the nearest one directly
-# its spare flops lay up to 79 um from that leaf's driver, with six clock
-# pins at 89 ps of slew at sign-off against 60.
+# Each spare flop gets a clock buffer of its own, fed from the nearest pin
+# of a net of its clock's tree that no clock gate drives (those that feed
+# the clock gates included), and standing beside that pin, so that the
+# tree net takes only the buffer's input and the buffer drives the wire
+# to the flop. The pins are taken before any spare joins, and a net takes
+# at most three spare buffers. Hung on the nearest leaf directly, the
+# slice's spare flops lay up to 79 um from that leaf's driver (89 ps of
+# slew at sign-off against 60). With their buffers beside the flops and
+# each new buffer's pin counted as a pin of the tree, 13 of them chained
+# onto one leaf across the slice's west column (93 ps on that leaf's six
+# flops at sign-off in the run of 78b1f5e; 54.8 ps at most on any clock
+# pin of the same placement with this rule, estimated at SS).
 proc free_tree_root {net} {
   for {set level 0} {$level < 64} {incr level} {
     set port [lindex [$net getBTerms] 0]
@@ -96,7 +103,9 @@ proc free_tree_root {net} {
 set tree_nets {}
 set roots {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spare_clocks [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  if {[dict exists $spare_clocks [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL" && ![dict exists $roots [$net getName]]} {
     set root [free_tree_root $net]
@@ -115,26 +124,43 @@ foreach inst [$block getInsts] {
     set net [[$driver findITerm A] getNet]
   }
 }
+set tree_pins {}
+dict for {port nets} $tree_nets {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      dict lappend tree_pins $port [list $net $pin_x $pin_y]
+    }
+  }
+}
+# spare clock buffers on one tree net, at most
+set spare_clock_loads 3
+set spare_loads {}
 dict for {name port} $spare_clocks {
   set inst [$block findInst $name]
-  if {![dict exists $tree_nets $port]} {
+  if {![dict exists $tree_pins $port]} {
     error "no ungated tree net of $port for $name"
   }
   lassign [$inst getLocation] x y
   set best ""
-  foreach net [dict get $tree_nets $port] {
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  foreach pin [dict get $tree_pins $port] {
+    lassign $pin net pin_x pin_y
+    if {[dict exists $spare_loads $net] && [dict get $spare_loads $net] >= $spare_clock_loads} continue
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_x $pin_x
+      set best_y $pin_y
     }
   }
+  if {$best eq ""} {
+    error "no tree net of $port has room for the clock buffer of $name"
+  }
+  dict incr spare_loads $best
   set iterm [$inst findITerm CLK]
   $iterm connect $best
-  buffer_terminal $iterm clknet_$name clkbuf_$name $x $y
+  buffer_terminal $iterm clknet_$name clkbuf_$name $best_x $best_y
 }
 legalise
 puts "spare flops on the free tree: [dict size $spare_clocks]"

@@ -26,6 +26,44 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# Fillers leave before the repairs, whose own legalisation otherwise
+# works among them: in the run of 78b1f5e the top's second round stopped
+# in hold repair with DPL-0036 on an input buffer and two fillers beside
+# it. They are put back where they stood unless a new or moved cell now
+# covers them, and only the gaps left get new ones, so the routed wires
+# beside them stay clean.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    lappend fillers [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+proc restore_fillers {fillers covered} {
+  set block [ord::get_db_block]
+  set restored 0
+  foreach filler $fillers {
+    lassign $filler name master location orient
+    lassign $location x y
+    set x2 [expr {$x + [$master getWidth]}]
+    set y2 [expr {$y + [$master getHeight]}]
+    set free 1
+    foreach box $covered {
+      if {$x < [$box xMax] && [$box xMin] < $x2 && $y < [$box yMax] && [$box yMin] < $y2} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  return $restored
+}
+
 global_route -start_incremental
 
 buffer_shared_outputs
@@ -236,20 +274,10 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $changed]} {
-  puts "ECO: nothing to change"
+  puts "ECO: nothing to change; [restore_fillers $fillers {}] fillers put back"
   write_db $eco_output
   exit
 }
-# Fillers are put back where they stood unless a new or moved cell now
-# covers them, and only the gaps left get new ones, so the routed wires
-# beside them stay clean.
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    lappend fillers [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
-  }
-}
-remove_fillers
 foreach inst [$block getInsts] {
   if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -288,27 +316,7 @@ dict for {name net} $rerouted {
 puts "ECO: [llength $changed] cells new, resized or moved; [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
 
-set covered [lmap inst $changed { $inst getBBox }]
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master location orient
-  lassign $location x y
-  set x2 [expr {$x + [$master getWidth]}]
-  set y2 [expr {$y + [$master getHeight]}]
-  set free 1
-  foreach box $covered {
-    if {$x < [$box xMax] && [$box xMin] < $x2 && $y < [$box yMax] && [$box yMin] < $y2} {
-      set free 0
-      break
-    }
-  }
-  if {!$free} continue
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
+set restored [restore_fillers $fillers [lmap inst $changed { $inst getBBox }]]
 # Each row's free stretches get the widest fillers that fit, since
 # filler_placement takes fillers for free sites and would fill over the
 # ones put back.
