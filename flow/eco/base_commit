@@ -1,1 +1,1 @@
-78b1f5ea9d2531c5915d333208ede38dad4012ce
+285c7972cf80c908ea9328438ac533411bf5a4c8
