@@ -88,10 +88,21 @@ fi
 # the slice's sign-off beside the base top's ECO and the change
 signoff_level mtt_slice 4 &
 slice_signoff=$!
+before_top=$failed
 run base-top base_make top-final
-run change make top-change
+if [ "$failed" -eq "$before_top" ]; then
+  run change make top-change
+fi
+top_failed=$((failed - before_top))
 wait $slice_signoff
 tally signoff-mtt_slice $?
+# Without a final top (or with an old one left in the build) there is
+# nothing to judge at the top.
+if [ "$top_failed" -ne 0 ]; then
+  echo "the base top or the change failed, so the final top is not judged"
+  tally_end
+  exit 1
+fi
 signoff_level elbe_mtt_eco 12 "${slice_files[@]}"
 tally signoff-elbe_mtt_eco $?
 
