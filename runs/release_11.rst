@@ -39,6 +39,15 @@ base commit     ``mtt_slice``                ``elbe_mtt``                 what f
 (resumed in the signed off in this run       DPL-0036 on two wire         port nets across the closed channels;
 same build)                                  buffers                      fix ``d058693``, the port nets are held
                                                                           out of that repair
+``78b1f5e``     FAIL, 27 passed: clocks      stopped in its second ECO    13 spare clock buffers chained onto one
+(release run    (93.4 ps against 60 at TT    round: hold repair's own     leaf (``clknet_leaf_1_clk_regs``) across
+of ``394f577``) on ``u_compare.stage7_base`` legalisation failed among    the west column, since each new buffer's
+                ``[24]/CLK``, 6 of 4,414     fillers (DPL-0036 on         input counted as a pin of the tree; and
+                pins, that leaf's flops).    ``input7792``)               the ECO removed fillers only after its
+                Setup +7.0 ps, hold +5.2 ps                               repairs. Fix ``285c797``: buffers beside
+                                                                          their tree pin, pins taken before any
+                                                                          spare joins, three to a net; fillers
+                                                                          out before the repairs
 =============== ============================ ============================ ===========================================
 
 The project's own checks of the run of ``4056419``: scan shift through all
