@@ -692,12 +692,15 @@ their enable on ``scan_en``. They are stitched into the chains of their
 own clock, the ring-clock ones into chain 19, so the full-scan rule and
 the chain checks hold before and after a change, which then rewires D
 alone. The flops are left out of the clock tree while it is built. Each then
-gets a clock buffer of its own beside it, fed from the nearest pin of a
-net of its clock's tree that no clock gate drives, below the clock port's
-own net. As sinks of the tree they deepened the slice's register tree by
-one level and made its port registers 134 ps late at global routing, and
-hung on the slice's few ungated leaves directly their clock pins missed
-the clock slew limit.
+gets a clock buffer of its own, fed from the nearest pin of a net of its
+clock's tree that no clock gate drives (nets that feed clock gates
+included), below the clock port's own net. The buffer stands beside that
+pin and drives the wire to its flop, and a tree net takes at most three
+such buffers. As sinks of the tree the flops deepened the slice's
+register tree by one level and made its port registers 134 ps late at
+global routing; hung on the slice's few ungated leaves directly, or
+through buffers beside the flops that chained onto one leaf, their clock
+pins or that leaf's missed the clock slew limit.
 
 A cluster is 1.33 um2, or 1.69 um2 with a ring-clock flop. The spares are
 held to 1 to 2% of each level's cell area.
