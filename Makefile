@@ -66,7 +66,7 @@ CHANGE := flow/eco/pool_exhausted.toml
 ifeq ($(OUT),$(ECO_OUT))
 FINAL_FROM := $(OUT)/5_6_change.odb
 else
-FINAL_FROM := $(OUT)/5_5_eco.odb
+FINAL_FROM := $(OUT)/5_6_eco.odb
 endif
 
 # step with its log in OUT/logs
@@ -143,7 +143,7 @@ global-place: floorplan $(OUT)/3_2_scan_chains.odb $(OUT)/3_1_global_place.png
 place: global-place $(OUT)/3_place.odb $(OUT)/3_3_repair.png $(OUT)/3_place.png
 cts: place $(OUT)/4_cts.odb $(OUT)/4_cts.png
 route: cts $(OUT)/5_2_route.odb $(OUT)/5_1_global_route.png $(OUT)/5_2_route.png
-eco: route $(OUT)/5_5_eco.odb $(OUT)/5_5_eco.png
+eco: route $(OUT)/5_6_eco.odb $(OUT)/5_6_eco.png
 final: eco $(OUT)/6_final.gds $(OUT)/6_final.png
 
 # synthesis
@@ -227,6 +227,16 @@ $(OUT)/reports/5_5_eco_before.spef: $(OUT)/5_4_eco.odb $(call stamp,flow/extract
 
 $(OUT)/5_5_eco.odb: $(OUT)/5_4_eco.odb $(OUT)/reports/5_5_eco_before.spef $(call stamp,flow/eco.tcl) $(FLOW) $(TIMING) $(LIBS_$(LEVEL))
 	$(call step,5_5_eco,env ECO_INPUT=$< ECO_SPEF=$(word 2,$^) ECO_OUTPUT=$@ ECO_SLEW_MARGIN=0 $(OPENROAD) flow/eco.tcl)
+
+# A fourth round, since the third round's hold buffers and routing took
+# the top's port path req_region[4] to u_lookup_input.u_skid.data_out[36]
+# to -1.0 ps of hold at SS at sign-off in the run of 285c797, with no
+# round after it to see it.
+$(OUT)/reports/5_6_eco_before.spef: $(OUT)/5_5_eco.odb $(call stamp,flow/extract.tcl) $(FLOW)
+	$(call step,5_6_extract,env DATABASE=$< SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(OUT)/5_6_eco.odb: $(OUT)/5_5_eco.odb $(OUT)/reports/5_6_eco_before.spef $(call stamp,flow/eco.tcl) $(FLOW) $(TIMING) $(LIBS_$(LEVEL))
+	$(call step,5_6_eco,env ECO_INPUT=$< ECO_SPEF=$(word 2,$^) ECO_OUTPUT=$@ ECO_SLEW_MARGIN=0 $(OPENROAD) flow/eco.tcl)
 
 # final views and stream
 $(OUT)/6_final.odb: $(FINAL_FROM) $(call stamp,flow/final.tcl) $(FLOW) $(TIMING) $(REPORT) $(LIBS_$(LEVEL))

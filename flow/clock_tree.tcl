@@ -71,18 +71,28 @@ if {[info exists port_clock_window]} {
 
 # spare flops onto the free tree
 #
-# Each spare flop gets a clock buffer of its own, fed from the nearest pin
-# of a net of its clock's tree that no clock gate drives (those that feed
-# the clock gates included), and standing beside that pin, so that the
-# tree net takes only the buffer's input and the buffer drives the wire
-# to the flop. The pins are taken before any spare joins, and a net takes
-# at most three spare buffers. Hung on the nearest leaf directly, the
-# slice's spare flops lay up to 79 um from that leaf's driver (89 ps of
-# slew at sign-off against 60). With their buffers beside the flops and
-# each new buffer's pin counted as a pin of the tree, 13 of them chained
-# onto one leaf across the slice's west column (93 ps on that leaf's six
-# flops at sign-off in the run of 78b1f5e; 54.8 ps at most on any clock
-# pin of the same placement with this rule, estimated at SS).
+# Each spare flop gets a clock buffer of its own, standing beside the tree
+# pin that feeds it, so that the tree net takes only the buffer's input
+# and the buffer drives the wire to the flop. The pin is the nearest one
+# of a leaf net that drives flops with no clock gate above them, where
+# one lies within spare_clock_reach; the spare is then clocked one buffer
+# after that leaf's flops. Beyond that reach (the slice's west column
+# holds gated flops alone) it is the nearest pin of any net of the clock's
+# tree that no clock gate drives, those feeding clock gates included; such
+# a spare is clocked up to a clock gate and its branch ahead of the
+# ungated flops, and the stage lists it. The pins are taken before any
+# spare joins, and a net takes at most three spare buffers.
+#
+# Hung on the nearest leaf directly, the slice's spare flops lay up to
+# 79 um from that leaf's driver (89 ps of slew at sign-off against 60).
+# With their buffers beside the flops and each new buffer's pin counted
+# as a pin of the tree, 13 of them chained onto one leaf across the
+# slice's west column (93 ps on that leaf's six flops at sign-off, run of
+# 78b1f5e). With the nearest pin of any ungated net, a top spare on a
+# clock gate's net was clocked 170 ps before the spare after it in the
+# change, which missed hold by 18 ps (run of 285c797). With leaves alone,
+# the slice's four westmost spares lay 77 to 95 um from their buffers (77
+# to 101 ps of slew, estimated at SS on the tree of 285c797's placement).
 proc free_tree_root {net} {
   for {set level 0} {$level < 64} {incr level} {
     set port [lindex [$net getBTerms] 0]
@@ -100,6 +110,10 @@ proc free_tree_root {net} {
   }
   return ""
 }
+# leaf nets of ungated flops, and every ungated net (the port's own net
+# left out: spare buffers on it put 428 ps of slew on the slice's clock
+# root at SS)
+set leaf_nets {}
 set tree_nets {}
 set roots {}
 foreach inst [$block getInsts] {
@@ -107,15 +121,19 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* $master] && ![string match ICG* $master]} continue
   if {[dict exists $spare_clocks [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && ![dict exists $roots [$net getName]]} {
-    set root [free_tree_root $net]
-    dict set roots [$net getName] $root
-    if {$root eq ""} break
-    # The port's own net is left out: spare buffers on it put 428 ps of
-    # slew on the slice's clock root at SS.
-    if {![llength [$net getBTerms]]} {
-      dict lappend tree_nets $root $net
+  set leaf [string match SDFH* $master]
+  while {$net ne "NULL"} {
+    if {![dict exists $roots [$net getName]]} {
+      dict set roots [$net getName] [free_tree_root $net]
     }
+    set root [dict get $roots [$net getName]]
+    if {$root eq "" || [llength [$net getBTerms]]} break
+    if {$leaf} {
+      dict set leaf_nets $net $root
+      set leaf 0
+    }
+    if {[dict exists $tree_nets $net]} break
+    dict set tree_nets $net $root
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -124,43 +142,63 @@ foreach inst [$block getInsts] {
     set net [[$driver findITerm A] getNet]
   }
 }
-set tree_pins {}
-dict for {port nets} $tree_nets {
-  foreach net $nets {
+proc tree_pins {nets} {
+  set pins {}
+  dict for {net port} $nets {
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] pin_x pin_y
-      dict lappend tree_pins $port [list $net $pin_x $pin_y]
+      dict lappend pins $port [list $net $pin_x $pin_y]
     }
   }
+  return $pins
 }
-# spare clock buffers on one tree net, at most
+set leaf_pins [tree_pins $leaf_nets]
+set all_pins [tree_pins $tree_nets]
+# reach to an ungated leaf (um), and spare buffers on one net, at most
+set spare_clock_reach 30
 set spare_clock_loads 3
 set spare_loads {}
-dict for {name port} $spare_clocks {
-  set inst [$block findInst $name]
-  if {![dict exists $tree_pins $port]} {
-    error "no ungated tree net of $port for $name"
-  }
-  lassign [$inst getLocation] x y
+proc nearest_pin {pins x y} {
+  global spare_loads spare_clock_loads
   set best ""
-  foreach pin [dict get $tree_pins $port] {
+  foreach pin $pins {
     lassign $pin net pin_x pin_y
     if {[dict exists $spare_loads $net] && [dict get $spare_loads $net] >= $spare_clock_loads} continue
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-      set best_x $pin_x
-      set best_y $pin_y
+    if {$best eq "" || $distance < [lindex $best 3]} {
+      set best [list $net $pin_x $pin_y $distance]
     }
   }
-  if {$best eq ""} {
-    error "no tree net of $port has room for the clock buffer of $name"
+  return $best
+}
+set reach [ord::microns_to_dbu $spare_clock_reach]
+set early {}
+dict for {name port} $spare_clocks {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  if {[dict exists $leaf_pins $port]} {
+    set best [nearest_pin [dict get $leaf_pins $port] $x $y]
   }
-  dict incr spare_loads $best
+  if {$best eq "" || [lindex $best 3] > $reach} {
+    if {![dict exists $all_pins $port]} {
+      error "no ungated tree net of $port for $name"
+    }
+    set best [nearest_pin [dict get $all_pins $port] $x $y]
+    if {$best eq ""} {
+      error "no tree net of $port has room for the clock buffer of $name"
+    }
+    lappend early "$name on [[lindex $best 0] getName]"
+  }
+  lassign $best net pin_x pin_y
+  dict incr spare_loads $net
   set iterm [$inst findITerm CLK]
-  $iterm connect $best
-  buffer_terminal $iterm clknet_$name clkbuf_$name $best_x $best_y
+  $iterm connect $net
+  buffer_terminal $iterm clknet_$name clkbuf_$name $pin_x $pin_y
+}
+puts "spare flops beyond $spare_clock_reach um of an ungated leaf: [llength $early]"
+foreach line $early {
+  puts "  $line"
 }
 legalise
 puts "spare flops on the free tree: [dict size $spare_clocks]"
