@@ -235,7 +235,7 @@ $(OUT)/5_5_eco.odb: $(OUT)/5_4_eco.odb $(OUT)/reports/5_5_eco_before.spef $(call
 $(OUT)/reports/5_6_eco_before.spef: $(OUT)/5_5_eco.odb $(call stamp,flow/extract.tcl) $(FLOW)
 	$(call step,5_6_extract,env DATABASE=$< SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(OUT)/5_6_eco.odb: $(OUT)/5_5_eco.odb $(OUT)/reports/5_6_eco_before.spef $(call stamp,flow/eco.tcl) $(FLOW) $(TIMING) $(LIBS_$(LEVEL))
+$(OUT)/5_6_eco.odb: $(OUT)/5_5_eco.odb $(OUT)/reports/5_6_eco_before.spef $(call stamp,flow/eco.tcl flow/route_incremental.tcl) $(FLOW) $(TIMING) $(LIBS_$(LEVEL))
 	$(call step,5_6_eco,env ECO_INPUT=$< ECO_SPEF=$(word 2,$^) ECO_OUTPUT=$@ ECO_SLEW_MARGIN=0 $(OPENROAD) flow/eco.tcl)
 
 # final views and stream

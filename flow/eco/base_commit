@@ -1,1 +1,1 @@
-285c7972cf80c908ea9328438ac533411bf5a4c8
+b2054ee365213965d04aa7ed5a2b82e5d65ab97a
