@@ -482,7 +482,10 @@ def arguments():
         parser.error(f"{options.level} has no hardened block")
     options.block = block
     options.chains = options.chains or ROOT / "build" / options.level / "reports" / "scan_chains.txt"
-    options.out = Path(options.out or ROOT / "build" / options.level)
+    # absolute, since the simulator runs inside the work folder: a relative
+    # --out (build/elbe_mtt_eco) named the built model from there, and the
+    # release run's scan check of the changed top stopped on it
+    options.out = Path(options.out or ROOT / "build" / options.level).resolve()
     return options
 
 
