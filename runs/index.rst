@@ -87,4 +87,9 @@ top, base run of 4056419    final (s/o)   +4.9    0       +5.5     0         0  
 slice, base of 3365dc6      final (s/o)   +5.7    0       +5.2     0         0     3,577 um2 cells  release_11.rst
 top, change trials on       change (s/o   +5.6    0       +4.0     0         n/r   die 357.6x250.6  release_11.rst
 4056419                     part)
+slice, release run of       final (s/o)   +14.8   0       +5.0     0         0     3,536 um2 cells  release_11.rst
+817343e (base 285c797)
+top, base 285c797, same run final (s/o)   +10.3   0       -1.0     0         0     7,996 um2 cells  release_11.rst
+top, change on base         change (s/o)  +3.2    0       -18.4    0         0     7,996 um2 cells  release_11.rst
+285c797, same run
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

@@ -48,6 +48,14 @@ of ``394f577``) on ``u_compare.stage7_base`` legalisation failed among    the we
                                                                           their tree pin, pins taken before any
                                                                           spare joins, three to a net; fillers
                                                                           out before the repairs
+``285c797``     PASS, 28 checks (29 in the   FAIL, 29 passed: slack       the top's ECO rounds left one port path
+(release run    base's own run, record       (hold -1.0 ps at SS,         at -1.0 ps; the change put a patch
+of ``817343e``) included). Setup +14.8 ps,   ``req_region[4]`` to         register on a spare hung on a clock
+                hold +5.0 ps                 ``u_lookup_input.u_skid``    gate's net, 170 ps early. Fix
+                                             ``.data_out[36]/D``), and    ``b2054ee``: spares on ungated leaves
+                                             record (run without          within 30 um, a fourth ECO round; not
+                                             ``--record``). Setup         yet built to the end
+                                             +10.3 ps
 =============== ============================ ============================ ===========================================
 
 The project's own checks of the run of ``4056419``: scan shift through all
@@ -62,6 +70,85 @@ the final database is now held to 24 um (``2beb3e2``), and placement to
 The margins of that run are the ECO rounds' own 5 ps (``eco_setup_margin``
 and ``eco_hold_margin``): hold came out at +5.1 ps in the slice and
 +5.5 ps at the top, against +0.6 and +1.0 ps in release 1.0.
+
+Release run of ``817343e``
+--------------------------
+
+``RECORD=1 make signoff`` of main at ``817343e`` (base ``285c797``) in a
+clean clone with the lock beside it. Its first pass, at ``394f577``,
+stopped on the base of ``78b1f5e`` (the row above); the second was
+resumed in the same build, so the stages from the clock tree on were
+rebuilt and the ones before reused. The second pass took 2 h 23 min
+(05:44 to 08:07), with the base's own sign-off of both levels run beside
+it (``signoff run signoff/mtt_slice.toml`` and ``signoff/elbe_mtt.toml``
+in ``build/base``). It ended ``14 passed, 8 failed``.
+
+================================== ==============================================================
+item                               result
+================================== ==============================================================
+slice sign-off (changed bench)     SIGNOFF PASS, 28 checks: setup +14.8 ps, hold +5.0 ps, 36.4 mW,
+                                   3,536 um2 of cells
+slice, the base's own sign-off     SIGNOFF PASS, 29 checks (with ``--record``)
+base top, its own sign-off         FAIL, 29 passed: ``slack`` (hold -0.97 ps at SS on
+                                   ``req_region[4]`` to ``u_lookup_input.u_skid.data_out[36]/D``,
+                                   1 of 23,228 endpoints) and ``record`` (cell area 7,996 um2
+                                   against release 1.0's 7,799.3, since that run compared with
+                                   the committed figures rather than recording); setup +10.3 ps,
+                                   181.5 mW
+the change                         92 patch cells and registers on spares, 183 nets touched; its
+                                   detailed route stopped once on DRT-1231 (an SE pin of
+                                   ``g_stream[3].u_result_fifo.g_entry[16]``, a net it did not
+                                   touch), and the retry routed 29,097 other nets again, 18 min in
+                                   all
+final top (``elbe_mtt_eco``)       FAIL, 30 passed, only ``slack``: hold -18.4 ps at SS (-11.3 TT,
+                                   -12.6 FF) from ``spare_63_flop/QN`` (``pool_exhausted``) to
+                                   ``spare_65_flop/D`` (snapshot bit 174), and a second SS miss
+                                   of -1.2 ps (the base's port path). ``equiv``, ``rtl``,
+                                   ``frozen``, ``crossings``, ``clocks``, ``electrical``,
+                                   ``routing``, ``drc``, ``lvs``, ``gatesim``, ``power`` (181.5
+                                   mW), ``ir``, ``mutants`` and ``levels`` pass; setup +3.2 ps
+floorplan checks                   pass at both levels; spares: top 84 clusters (9 with a ring
+                                   flop), 1.44% of the cell area, every cell within 16.1 um, 89
+                                   gates in use; slice 34, 1.28%, within 21.2 um
+static IR                          pass: VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% =
+                                   2.430%
+scan shift                         slice pass (4 chains); top failed to start its simulator, a
+                                   path fault of the script with a relative ``--out`` (fixed in
+                                   ``b9c284a``); the fixed script on the same build: SCAN PASS, 20
+                                   chains, 28,415 flops on ``clk`` and 273 on ``ring_clk``
+flat timing                        fail in both modes at every corner on the same hold path
+                                   (-18.4 ps SS); setup +3.2 ps at SS
+================================== ==============================================================
+
+The hold miss in the change comes from the base's spare clocks.
+``spare_63_flop`` was hung on ``clknet_leaf_20_clk``, a net that feeds
+clock gates, and so clocked at 0.432 ns at SS, while ``spare_65_flop``,
+on a leaf of the ungated register tree, was clocked at 0.602 ns. The
+spare buffer before D (27 ps) could not cover 170 ps of skew. The rule of
+``285c797`` had taken nets that feed clock gates as candidates, so that
+the slice's west column, where only gated flops stand, has a tree pin
+near its spares. ``b2054ee`` keeps that fall-back only beyond 30 um of an
+ungated leaf: on the placed databases of this run's base it leaves all
+84 top spares on leaves and 10 of the slice's 34 on the fall-back, with
+every clock pin of the slice's tree at most 54.8 ps (SS, placement
+estimate, before repair) and the top's worst unchanged.
+
+The base top's port miss: the third ECO round found three hold misses
+and inserted two buffers; its routing then took this port path to -0.97
+ps at SS, with no round after it to see it. ``b2054ee`` adds a fourth
+round, which writes the database unchanged when it has nothing to mend.
+
+The change's routing: the retry after ``DRT-1231`` routed 29,097 nets
+that the change did not touch; the fourth trial, with no ``DRT-1231``,
+routed one. Why the retry lays out so many again has not been traced, and
+the held-net route of the closing notes was not tried.
+
+``doc/images/elbe_mtt_change_817343e.png`` is this run's final top, drawn
+from ``build/elbe_mtt_eco/6_final.odb`` by ``flow/image.tcl`` at a height
+of 400 pixels.
+Sign-off's ``routing``, ``drc``, ``lvs`` and ``frozen`` passed on the
+result, but the count of untouched nets is far over the one net of the
+trials and is an open item.
 
 The change
 ----------
