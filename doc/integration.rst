@@ -29,14 +29,18 @@ are release 1.0's.
   reads 0. The Elbe-MTT interface document gives its rules.
 - Spare cells. Both levels carry clusters of spare gates, ties and scan
   flops for later metal-only changes (the specification's floorplan
-  section). In the base build of ``4056419`` a slice holds 34 clusters
-  and the spine 82, 9 of them with a ``ring_clk`` flop. The change of
-  release 1.1 uses about 50 of the spine's spare cells.
+  section). In the release run of ``817343e`` (base ``285c797``, not
+  signed off) a slice
+  holds 34 clusters and the spine 84, 9 of them with a ``ring_clk``
+  flop, and the change of release 1.1 uses 92 of the spine's spare cells
+  (89 gates and its three registers' flops).
 - Scan. The spare flops are in the chains of their clock, so the chains
-  are longer than in the table below: 34 more flops over each slice's
-  four chains, and the spine's own spare flops in chains 16 to 19 (28,413
-  flops on ``clk`` and 273 on ``ring_clk`` in that build, against 28,195
-  and 264).
+  are longer than in the table below. The scan shift simulation of that
+  run's final top printed ``SCAN PASS: 20 chains`` with 28,415 flops on
+  ``clk`` and 273 on ``ring_clk`` (against 28,195 and 264): slice chains
+  of 1,103 (inverted) and 1,104 (direct) flops, alternating, top chains
+  16 and 17 of 3,586 (direct), chain 18 of 3,587 (inverted), and the ring
+  chain 19 of 273 (inverted, against direct in release 1.0).
 
 Placement
 ---------

@@ -24,40 +24,47 @@ cells to both levels and one functional change made on metal alone,
 
 - The changed RTL, bench, model and documents are in `rtl/`, `tb/`,
   `model/` and `doc/`. The bench passes all 16 runs at the top and 15 at
-  the slice, with coverage and mutants as at release 1.0
-  (`signoff run --only bench,coverage,mutants`, both levels).
-- The base with spare cells was built four times. The run of `4056419`
-  passed every sign-off check at both levels but `clocks` (spare flops'
-  clock slew) and the top's `levels` (which follows the slice), with
-  setup +9.1 ps and hold +5.1 ps in the slice and +4.9 and +5.5 ps at the
-  top. The clock fix of `3365dc6` left one electrical miss at the slice's
-  clock root, fixed in `2d7d987`, whose slice was built but whose top
-  stopped at global route on two wire buffers that could not be
-  legalised (`DPL-0036`). `78b1f5e`, the base that `flow/eco/base_commit`
-  now names, holds the free port nets out of that repair. Its top's
-  global-route stage was rerun alone on that build's clock-tree database
-  and legalised; the base has not been built to the end. No base has yet passed sign-off at both levels.
-- The change was made by script on the routed top of the run of
-  `4056419`, four times. The fourth trial (`0e559ec`: 91 patch cells and
-  registers on spares, one untouched net routed again) passed `equiv`
-  against the changed RTL's synthesis, `rtl`, `frozen` with no `except`
-  entry, `structure`, `crossings`, `electrical`, routing and every timing
-  slack, with setup +5.6 ps and hold +4.0 ps, and a second partial run
-  passed DRC and LVS on it (`runs/release_11.rst`). Its base fails
-  `clocks`, so that top is a trial, not a release.
-- `make signoff` now builds release 1.1 (base, change and sign-off) and
-  has not yet finished from a clean checkout.
+  the slice, with coverage and mutants as at release 1.0.
+- The release run of `817343e` (`RECORD=1 make signoff` in a clean
+  clone, base `285c797`) gave `SIGNOFF PASS` on `mtt_slice` (28 checks:
+  setup +14.8 ps, hold +5.0 ps; 29 in the base's own run of it). The
+  base top failed its own sign-off on one hold path (-1.0 ps at SS, from
+  `req_region[4]`). The final top `elbe_mtt_eco` passed 30 checks,
+  `equiv`, `rtl`, `frozen`, DRC, LVS and gate simulation among them, and
+  failed `slack` alone: hold -18.4 ps between the patch's two new
+  registers, whose spare flops the base had clocked 170 ps apart. The
+  project's floorplan and IR checks passed at both levels; scan shift
+  passed on the slice and, after a path fix of the script, on the final
+  top (20 chains); flat timing failed on the same hold path.
+- `b2054ee`, the base that `flow/eco/base_commit` now names, hangs the
+  spare flops' clock buffers on ungated leaves and adds a fourth ECO
+  round for the port path. It has been tried at the clock-tree stage
+  alone (every top spare on a leaf, the slice's clock pins at most
+  54.8 ps, estimated) and has not been built to the end. No base has
+  yet passed sign-off at both levels.
+- `make signoff` builds release 1.1 (base, change and sign-off); its run
+  of `817343e` took 2 h 23 min from the clock tree on, after a first
+  pass that stopped on the base before.
 
 ## Targets and results
 
-All figures are release 1.0's, from the run of `8b9f0e3`
-(`runs/top_eco_closure.rst`), worst over modes and corners on extracted
-parasitics unless a row says otherwise. The base of release 1.1 as built
-from `4056419` reads setup +9.1 ps and hold +5.1 ps in the slice and setup
-+4.9 ps and hold +5.5 ps at the top, and its spare cells are 1.28% of the
-slice's cell area (34 clusters) and 1.42% of the top's (82 clusters, 9
-with a ring-clock flop), every logic cell within 21.7 and 17.7 um of a
-cluster (`runs/release_11.rst`). Release 1.1 has no figures of its own yet.
+Figures are worst over modes and corners on extracted parasitics unless
+a row says otherwise. The first table gives release 1.1's, from its
+release run of `817343e` (base `285c797`, `runs/release_11.rst`), which
+is not signed off; the second gives release 1.0's, from the run of
+`8b9f0e3` (`runs/top_eco_closure.rst`).
+
+| target | limit | 1.1 base (`285c797`) | 1.1 final top (`elbe_mtt_eco`) |
+|---|---|---|---|
+| core clock at SS | 1.176 ns | slice +14.8 ps, top +10.3 ps | +3.2 ps; flat +3.2 ps |
+| hold | no violation at any corner | slice +5.0 ps; top -1.0 ps at SS (one port path) | -18.4 ps at SS (patch registers on spare flops), flat the same |
+| spare cells | 1 to 2% of cell area | slice 34 clusters, 1.28%, every cell within 21.2 um; top 84 clusters (9 with a ring flop), 1.44%, within 16.1 um | 89 of the top's spare gates in use, 92 cells of the patch |
+| static IR drop at 1.25 times workload power | 3% per rail | sign-off's `ir` passes at both levels; the project's script on the slice: VDD 0.220%, VSS 0.216% | VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% = 2.430% |
+| power | | slice 36.4 mW, top 181.5 mW | 181.5 mW |
+| scan | full scan, chains by clock | slice 4 chains | 20 chains, 28,415 flops on `clk`, 273 on `ring_clk` |
+| sign-off | SIGNOFF PASS | slice PASS (28 checks); top FAIL, 29 passed (`slack`, `record`) | FAIL, 30 passed (`slack`) |
+
+Release 1.0 (`8b9f0e3`):
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -159,7 +166,11 @@ timing across the hierarchy in both modes at SS, TT and FF. It ends with
 a tally. `RECORD=1 make signoff` also writes `runs/signoff.csv`. Release
 1.0's `make signoff` (commit `8b9f0e3`) took 1 h 24 min from a clean
 checkout on this machine (15 cores, `runs/top_eco_closure.rst`); the base
-run of `4056419` took about 2 h with other runs beside it.
+run of `4056419` took about 2 h with other runs beside it, and the release
+run of `817343e` 2 h 23 min from the clock tree on, resumed in the build of
+a first pass that had stopped (`runs/release_11.rst`). It stops after the
+slice's sign-off when the base top or the change fails, since there is
+then no final top to judge.
 
     make handoff
 
@@ -181,20 +192,23 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.1, in the order that unblocks most:
 
-- A base with spare cells that passes sign-off at both levels, from
-  `make signoff` of main (which builds the base of `78b1f5e` in
-  `build/base`). The bases before it failed `clocks`, `electrical` and a
-  legalisation at the top's global route, each on a spare-cell or
-  slew-repair detail that is now fixed (`runs/release_11.rst`).
-- The change on that base and a whole `signoff run
-  signoff/elbe_mtt_eco.toml` of it. On the base of `4056419` the change
-  already passes `equiv`, `rtl`, `frozen`, routing, timing, DRC and LVS;
-  gate simulation, power and IR of a changed top have not been judged.
-  Then the slice's sign-off on the changed bench in the same run, the
-  project's checks on the final top, and `make handoff` of it.
-- The integration notes still give release 1.0's figures, scan chain
-  lengths and views; the register map change is in the interface
-  document.
+- Build the base of `b2054ee` to the end with `make signoff` of main and
+  read both levels' sign-off; the base before it (`285c797`) failed at
+  the top on one port's hold (-1.0 ps at SS) and clocked some spare
+  flops from nets that feed clock gates (`runs/release_11.rst`). That
+  base's own sign-off of both levels is to be run beside it with
+  `--record`, as its committed figures are release 1.0's.
+- The change on that base and its whole sign-off. On the base of
+  `285c797` the final top passed every check but `slack` (hold -18.4 ps
+  between the patch's registers). The change stage does not itself check
+  the clock arrival of the spare flops that it picks.
+- The change's detailed route retried after `DRT-1231` on a pin that it
+  did not touch and then routed 29,097 untouched nets again (one in the
+  trials without that error). The cause is not traced, and the held-net
+  route has not been tried.
+- `make handoff` of a signed-off 1.1 build, and the 1.1 views and figures
+  in the integration notes (which give the chain lengths and spares of
+  the run of `817343e` now).
 
 Release 1.0's items, still open:
 
@@ -246,10 +260,11 @@ Release 1.1 (in progress, not signed off) holds:
 
 - Spare cells at both levels, placed after global placement, tied off and
   held `dont_touch`, their scan flops stitched into their domain's chains
-  and clocked through buffers of their own (the specification's
-  floorplan section). The floorplan check holds each level to its
-  clusters.
-- ECO repair margins of 5 ps for setup and hold, and a slew limit on the
+  and clocked through buffers of their own beside a leaf of the ungated
+  tree (the specification's floorplan section). The floorplan check
+  holds each level to its clusters.
+- ECO repair margins of 5 ps for setup and hold, a fourth ECO round, the
+  fillers taken out before the ECO's repairs, and a slew limit on the
   crossbar buses into the slices at global route, which took the first
   ECO round's slew repairs at the top from 33 to 13
   (`runs/top_broadcast_slew.rst`).
