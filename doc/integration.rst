@@ -30,10 +30,9 @@ are release 1.0's.
 - Spare cells. Both levels carry clusters of spare gates, ties and scan
   flops for later metal-only changes (the specification's floorplan
   section). In the release run of ``817343e`` (base ``285c797``, not
-  signed off) a slice
-  holds 34 clusters and the spine 84, 9 of them with a ``ring_clk``
-  flop, and the change of release 1.1 uses 92 of the spine's spare cells
-  (89 gates and its three registers' flops).
+  signed off) a slice holds 34 clusters and the spine 84, 9 of them with
+  a ``ring_clk`` flop, and the change of release 1.1 uses 92 of the
+  spine's spare cells (89 gates and its three registers' flops).
 - Scan. The spare flops are in the chains of their clock, so the chains
   are longer than in the table below. The scan shift simulation of that
   run's final top printed ``SCAN PASS: 20 chains`` with 28,415 flops on
