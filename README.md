@@ -38,10 +38,11 @@ cells to both levels and one functional change made on metal alone,
   top (20 chains); flat timing failed on the same hold path.
 - `b2054ee`, the base that `flow/eco/base_commit` now names, hangs the
   spare flops' clock buffers on ungated leaves and adds a fourth ECO
-  round for the port path. It has been tried at the clock-tree stage
-  alone (every top spare on a leaf, the slice's clock pins at most
-  54.8 ps, estimated) and has not been built to the end. No base has
-  yet passed sign-off at both levels.
+  round for the port path. Resumed from the clock tree in a copy of the
+  build above, its slice failed `clocks` (96.9 ps on two flops of one
+  gated leaf, whose routed wire grew from 70 to 125 um against the run
+  of `285c797`), and its top was still in its ECO rounds at this
+  landing. No base has yet passed sign-off at both levels.
 - `make signoff` builds release 1.1 (base, change and sign-off); its run
   of `817343e` took 2 h 23 min from the clock tree on, after a first
   pass that stopped on the base before.
@@ -192,10 +193,14 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.1, in the order that unblocks most:
 
-- Build the base of `b2054ee` to the end with `make signoff` of main and
-  read both levels' sign-off; the base before it (`285c797`) failed at
-  the top on one port's hold (-1.0 ps at SS) and clocked some spare
-  flops from nets that feed clock gates (`runs/release_11.rst`). That
+- A base that signs off at both levels. The slice of `b2054ee` failed
+  `clocks` on one gated leaf whose routed wire nearly doubled; whether
+  the spare clock wires that now run from the tree pins caused the
+  detour is to be found, and the west column's spares (10 of 34 on the
+  fall-back) may need their buffers nearer the flops. The base of
+  `285c797` failed at the top on one port's hold (-1.0 ps at SS), for
+  which `b2054ee` adds a fourth ECO round, not yet seen at sign-off
+  (`runs/release_11.rst`). That
   base's own sign-off of both levels is to be run beside it with
   `--record`, as its committed figures are release 1.0's.
 - The change on that base and its whole sign-off. On the base of
