@@ -60,7 +60,7 @@ of ``817343e``) included). Setup +14.8 ps,   ``req_region[4]`` to         regist
 (resumed from   (96.9 ps at TT on            landing (in its ECO rounds)  (``clknet_4_2__leaf_u_engine``
 the clock tree  ``u_engine.g_half[3]``                                    ``.g_half[3].half_clk``, five flops)
 in a copy of    ``.data[8]/CLK``, 2 of                                    grew from 70 to 125 um against the
-the run above)  4,414 pins). Setup +15.2                                  same placement and tree in the run
+the run above)  4,414 pins). Setup +15.2                                  same placement and leaf in the run
                 ps, hold +5.7 ps                                          of 285c797 (33 ps there); the cause,
                                                                           perhaps the spare clock wires that
                                                                           now run from the tree pins, is not
