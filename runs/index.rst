@@ -92,4 +92,6 @@ slice, release run of       final (s/o)   +14.8   0       +5.0     0         0  
 top, base 285c797, same run final (s/o)   +10.3   0       -1.0     0         0     7,996 um2 cells  release_11.rst
 top, change on base         change (s/o)  +3.2    0       -18.4    0         0     7,996 um2 cells  release_11.rst
 285c797, same run
+slice, base b2054ee,        final (s/o)   +15.2   0       +5.7     0         0     3,535 um2 cells  release_11.rst
+resumed from the tree
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================
