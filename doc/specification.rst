@@ -692,11 +692,15 @@ their enable on ``scan_en``. They are stitched into the chains of their
 own clock, the ring-clock ones into chain 19, so the full-scan rule and
 the chain checks hold before and after a change, which then rewires D
 alone. The flops are left out of the clock tree while it is built. Each then
-gets a clock buffer of its own, fed from the nearest pin of a net of its
-clock's tree that no clock gate drives (nets that feed clock gates
-included), below the clock port's own net. The buffer stands beside that
-pin and drives the wire to its flop, and a tree net takes at most three
-such buffers. As sinks of the tree the flops deepened the slice's
+gets a clock buffer of its own, fed from the nearest pin of a leaf of its
+clock's tree that drives flops with no clock gate above them, where one
+lies within 30 um, and otherwise from the nearest pin of any net of that
+tree that no clock gate drives (nets that feed clock gates included),
+below the clock port's own net. A spare on such a net is clocked ahead of
+the ungated flops, by up to a clock gate and its branch, and a change
+that uses it as a register must allow for that. The buffer stands beside
+its pin and drives the wire to its flop, and a tree net takes at most
+three such buffers. As sinks of the tree the flops deepened the slice's
 register tree by one level and made its port registers 134 ps late at
 global routing; hung on the slice's few ungated leaves directly, or
 through buffers beside the flops that chained onto one leaf, their clock
