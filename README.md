@@ -41,8 +41,10 @@ cells to both levels and one functional change made on metal alone,
   round for the port path. Resumed from the clock tree in a copy of the
   build above, its slice failed `clocks` (96.9 ps on two flops of one
   gated leaf, whose routed wire grew from 70 to 125 um against the run
-  of `285c797`), and its top was still in its ECO rounds at this
-  landing. No base has yet passed sign-off at both levels.
+  of `285c797`). Its top's own sign-off, partial at this landing, read
+  hold passing (the fourth ECO round mended a -3.9 ps miss) but setup
+  -60.8 ps at SS on `req_vpn[18]` and 374 ps of slew on that port's
+  wire buffer. No base has yet passed sign-off at both levels.
 - `make signoff` builds release 1.1 (base, change and sign-off); its run
   of `817343e` took 2 h 23 min from the clock tree on, after a first
   pass that stopped on the base before.
@@ -198,9 +200,10 @@ Release 1.1, in the order that unblocks most:
   the spare clock wires that now run from the tree pins caused the
   detour is to be found, and the west column's spares (10 of 34 on the
   fall-back) may need their buffers nearer the flops. The base of
-  `285c797` failed at the top on one port's hold (-1.0 ps at SS), for
-  which `b2054ee` adds a fourth ECO round, not yet seen at sign-off
-  (`runs/release_11.rst`). That
+  `285c797` failed at the top on one port's hold (-1.0 ps at SS); the
+  fourth ECO round of `b2054ee` mended hold at the top, but that top
+  then missed setup (-60.8 ps) and slew (374 ps) on `req_vpn[18]`, not yet
+  traced to its edit (`runs/release_11.rst`). That
   base's own sign-off of both levels is to be run beside it with
   `--record`, as its committed figures are release 1.0's.
 - The change on that base and its whole sign-off. On the base of
