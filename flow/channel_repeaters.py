@@ -1,7 +1,7 @@
 """Planned repeaters for the input pins of a channel, in its island of rows.
 
-Each input pin that the level's channel_repeaters pattern names gets one
-repeater in the island that the macro stage left open in the channel. The
+Each input pin that the level's channel_repeaters names for a channel gets
+one repeater in the island that the macro stage left open in that channel. The
 repeaters are fixed and untouchable, and so is the net from the pin to
 each of them, so that the port buffering and repair of later stages leave
 them as planned. Whatever the repeaters and taps leave free in the island
@@ -20,44 +20,14 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 db = tech.getDB()
 
-patterns, master_name = settings.list("channel_repeaters")
-patterns = settings.split(patterns)
+master_name = settings.text("channel_repeater_cell")
 master = db.findMaster(master_name)
 if master is None:
     raise SystemExit(f"no master {master_name}")
-
-rows = sorted((row for row in block.getRows() if row.getName().endswith("_island")),
-              key=lambda row: row.getBBox().yMin())
-if not rows:
-    raise SystemExit("no island rows: the macro stage made no repeater island")
-
-# free stretches of each island row, between the taps and end caps
-slots = []
-free = {}
-for row in rows:
-    box = row.getBBox()
-    taken = sorted((inst.getBBox().xMin(), inst.getBBox().xMax()) for inst in block.getInsts()
-                   if inst.isPlaced() and inst.getBBox().yMin() < box.yMax()
-                   and inst.getBBox().yMax() > box.yMin()
-                   and inst.getBBox().xMin() < box.xMax() and inst.getBBox().xMax() > box.xMin())
-    stretches = []
-    x = box.xMin()
-    for low, high in taken + [(box.xMax(), box.xMax())]:
-        if low > x:
-            stretches.append([x, low])
-        x = max(x, high)
-    free[row.getName()] = [tuple(stretch) for stretch in stretches]
-    for stretch in stretches:
-        while stretch[1] - stretch[0] >= master.getWidth():
-            slots.append((row, stretch[0]))
-            stretch[0] += master.getWidth()
-
-pins = [bterm for bterm in block.getBTerms()
-        if bterm.getIoType() == "INPUT" and any(fnmatch.fnmatchcase(bterm.getName(), p) for p in patterns)]
-if not pins:
-    raise SystemExit(f"no input pin matches {patterns}")
-if len(pins) > len(slots):
-    raise SystemExit(f"{len(pins)} pins and {len(slots)} places for repeaters in the island")
+power = {kind: [net for net in block.getNets() if net.getSigType() == kind] for kind in ("POWER", "GROUND")}
+for kind, nets in power.items():
+    if len(nets) != 1:
+        raise SystemExit(f"{len(nets)} {kind.lower()} nets")
 
 
 def centre_y(bterm):
@@ -65,55 +35,90 @@ def centre_y(bterm):
     return (box.yMin() + box.yMax()) // 2
 
 
-# Pins and places in the same order from south to north, so that the
-# channel's wires do not cross to reach their repeaters.
-pins.sort(key=lambda bterm: (centre_y(bterm), bterm.getName()))
-slots.sort(key=lambda slot: (slot[0].getBBox().yMin(), slot[1]))
-step = len(slots) / len(pins)
-chosen = [slots[int(index * step)] for index in range(len(pins))]
-power = {kind: [net for net in block.getNets() if net.getSigType() == kind] for kind in ("POWER", "GROUND")}
-for kind, nets in power.items():
-    if len(nets) != 1:
-        raise SystemExit(f"{len(nets)} {kind.lower()} nets")
+def fill_island(side, patterns):
+    rows = sorted((row for row in block.getRows() if row.getName().endswith(f"_island_{side}")),
+                  key=lambda row: row.getBBox().yMin())
+    if not rows:
+        raise SystemExit(f"no island rows: the macro stage made no repeater island in the {side} channel")
 
-used = {}
-for bterm, (row, x) in zip(pins, chosen):
-    net = bterm.getNet()
-    base = bterm.getName().replace("[", "_").replace("]", "")
-    inst = odb.dbInst_create(block, master, f"{base}_channel_repeater")
-    new_net = odb.dbNet_create(block, f"{base}_channel")
-    for iterm in list(net.getITerms()):
-        iterm.disconnect()
-        iterm.connect(new_net)
-    for iterm in inst.getITerms():
-        kind = iterm.getSigType()
-        if kind in power:
-            iterm.connect(power[kind][0])
-        elif iterm.getIoType() == "INPUT":
-            iterm.connect(net)
-        else:
+    # free stretches of each island row, between the taps and end caps
+    slots = []
+    free = {}
+    for row in rows:
+        box = row.getBBox()
+        taken = sorted((inst.getBBox().xMin(), inst.getBBox().xMax()) for inst in block.getInsts()
+                       if inst.isPlaced() and inst.getBBox().yMin() < box.yMax()
+                       and inst.getBBox().yMax() > box.yMin()
+                       and inst.getBBox().xMin() < box.xMax() and inst.getBBox().xMax() > box.xMin())
+        stretches = []
+        x = box.xMin()
+        for low, high in taken + [(box.xMax(), box.xMax())]:
+            if low > x:
+                stretches.append([x, low])
+            x = max(x, high)
+        free[row.getName()] = [tuple(stretch) for stretch in stretches]
+        for stretch in stretches:
+            while stretch[1] - stretch[0] >= master.getWidth():
+                slots.append((row, stretch[0]))
+                stretch[0] += master.getWidth()
+
+    pins = [bterm for bterm in block.getBTerms()
+            if bterm.getIoType() == "INPUT" and any(fnmatch.fnmatchcase(bterm.getName(), p) for p in patterns)]
+    if not pins:
+        raise SystemExit(f"no input pin matches {patterns}")
+    if len(pins) > len(slots):
+        raise SystemExit(f"{len(pins)} pins and {len(slots)} places for repeaters in the {side} island")
+
+    # Pins and places in the same order from south to north, so that the
+    # channel's wires do not cross to reach their repeaters.
+    pins.sort(key=lambda bterm: (centre_y(bterm), bterm.getName()))
+    slots.sort(key=lambda slot: (slot[0].getBBox().yMin(), slot[1]))
+    step = len(slots) / len(pins)
+    chosen = [slots[int(index * step)] for index in range(len(pins))]
+
+    used = {}
+    for bterm, (row, x) in zip(pins, chosen):
+        net = bterm.getNet()
+        base = bterm.getName().replace("[", "_").replace("]", "")
+        inst = odb.dbInst_create(block, master, f"{base}_channel_repeater")
+        new_net = odb.dbNet_create(block, f"{base}_channel")
+        for iterm in list(net.getITerms()):
+            iterm.disconnect()
             iterm.connect(new_net)
-    inst.setOrient(row.getOrient())
-    inst.setLocation(x, row.getBBox().yMin())
-    inst.setPlacementStatus("FIRM")
-    inst.setDoNotTouch(True)
-    net.setDoNotTouch(True)
-    used.setdefault(row.getName(), []).append((x, x + master.getWidth()))
-    print(f"repeater {inst.getName()} at ({x / dbu:.3f}, {row.getBBox().yMin() / dbu:.3f}) for {bterm.getName()}")
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind in power:
+                iterm.connect(power[kind][0])
+            elif iterm.getIoType() == "INPUT":
+                iterm.connect(net)
+            else:
+                iterm.connect(new_net)
+        inst.setOrient(row.getOrient())
+        inst.setLocation(x, row.getBBox().yMin())
+        inst.setPlacementStatus("FIRM")
+        inst.setDoNotTouch(True)
+        net.setDoNotTouch(True)
+        used.setdefault(row.getName(), []).append((x, x + master.getWidth()))
+        print(f"repeater {inst.getName()} at ({x / dbu:.3f}, {row.getBBox().yMin() / dbu:.3f}) for {bterm.getName()}")
 
-# blockages over what is left free, row by row
-blocked = 0
-for row in rows:
-    box = row.getBBox()
-    for low, high in free[row.getName()]:
-        x = low
-        for start, end in sorted(used.get(row.getName(), [])) + [(high, high)]:
-            if start < low or start > high:
-                continue
-            if start > x:
-                odb.dbBlockage_create(block, x, box.yMin(), start, box.yMax())
-                blocked += start - x
-            x = max(x, end)
-print(f"channel repeaters: {len(pins)} of {len(slots)} places in {len(rows)} island rows, "
-      f"{blocked / dbu:.3f} um of row blocked")
+    # blockages over what is left free, row by row
+    blocked = 0
+    for row in rows:
+        box = row.getBBox()
+        for low, high in free[row.getName()]:
+            x = low
+            for start, end in sorted(used.get(row.getName(), [])) + [(high, high)]:
+                if start < low or start > high:
+                    continue
+                if start > x:
+                    odb.dbBlockage_create(block, x, box.yMin(), start, box.yMax())
+                    blocked += start - x
+                x = max(x, end)
+    print(f"channel repeaters, {side}: {len(pins)} of {len(slots)} places in {len(rows)} island rows, "
+          f"{blocked / dbu:.3f} um of row blocked")
+
+
+for entry in settings.list("channel_repeaters"):
+    side, patterns = settings.split(entry)
+    fill_island(side, settings.split(patterns))
 design.writeDb(target)

@@ -48,6 +48,80 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load -apply_ndr none
 
+# Leaf sinks far from their driver get a clock buffer of their own beside
+# them, where the level sets clock_leaf_reach (um). The tree builder's
+# H-tree spread some gated leaves of the slice over a tall column: a leaf
+# buffer drove four flops 34 um below it, and once its routed wire had
+# grown from 70 to 125 um around the spare flops' clock wires its two far
+# flops read 96.9 ps of clock slew at typical against 60 (base of
+# b2054ee). Behind a buffer the long wire carries one input pin, and the
+# flops a short wire of their own. Far sinks are taken from the farthest
+# one, each with the others within half the reach of it.
+if {[info exists clock_leaf_reach]} {
+  set reach [ord::microns_to_dbu $clock_leaf_reach]
+  set far_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] - seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink - x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink - x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name far_[incr far_buffers]
+      set new_net [odb::dbNet_create $block clknet_$name]
+      $new_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkbuf_$name]
+      foreach sink $group {
+        set iterm [lindex $sink 3]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts "clock leaf [$net getName]: [llength $group] sinks beyond $clock_leaf_reach um on clkbuf_$name"
+    }
+  }
+  puts "far leaf sinks: $far_buffers buffers"
+  legalise
+}
+
 set_propagated_clock [all_clocks]
 
 # The functional constraints are read again, since port budgets count

@@ -102,21 +102,27 @@ print(f"spine: x {spine_low / dbu:.3f} to {spine_high / dbu:.3f} um")
 # port buffers and registers stand at the spine's end of each channel.
 #
 # A column may keep an island of rows inside its channel for planned
-# repeaters (repeater_island: column, distance of the island's west end
-# from the die's east edge or of its east end from the west edge, and its
-# width in sites). The island stays open and its rows keep their taps; the
-# repeater stage fills it and blocks what the repeaters leave free. Only
-# rows clear of the blocks' halos are kept there, and none that ends on a
-# halo's edge, since the M5 straps stop short of that edge and pdngen then
-# finds the row's rail unconnected (PDN-0179).
-island = settings.list("repeater_island") if settings.has("repeater_island") else []
+# repeaters (repeater_island: for each such column, its side, distance of
+# the island's west end from the die's east edge or of its east end from
+# the west edge, and its width in sites). The island stays open and its
+# rows keep their taps; the repeater stage fills it and blocks what the
+# repeaters leave free. Only rows clear of the blocks' halos are kept
+# there, and none that ends on a halo's edge, since the M5 straps stop
+# short of that edge and pdngen then finds the row's rail unconnected
+# (PDN-0179).
+islands = {}
+if settings.has("repeater_island"):
+    for entry in settings.list("repeater_island"):
+        island = settings.split(entry)
+        islands[island[0]] = island
 for side, column in (("west", west), ("east", east)):
+    island = islands.get(side)
     lower, upper = sorted(column, key=lambda box: box.yMin())
     low_x = min(lower.xMin(), upper.xMin())
     high_x = max(lower.xMax(), upper.xMax())
     closed = [(low_x, high_x)]
     island_x = None
-    if island and island[0] == side:
+    if island:
         width = int(island[2]) * site_width
         if side == "east":
             start = die.xMax() - microns(island[1])
@@ -147,7 +153,7 @@ for side, column in (("west", west), ("east", east)):
             start = box.xMin() + -(-(high_x - box.xMin()) // site_width) * site_width
             pieces.append((f"{name}_1", start, (box.xMax() - start) // site_width))
         if island_x and box.yMin() > lower.yMax() + block_halo and box.yMax() < upper.yMin() - block_halo:
-            pieces.append((f"{name}_island", island_x[0], (island_x[1] - island_x[0]) // site_width))
+            pieces.append((f"{name}_island_{side}", island_x[0], (island_x[1] - island_x[0]) // site_width))
         odb.dbRow.destroy(row)
         for piece, start, sites in pieces:
             if sites > 0:

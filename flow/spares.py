@@ -44,9 +44,8 @@ def port_net(name):
 
 # logic cells, without taps, fill, ties and the planned channel repeaters
 repeaters = set()
-if settings.has("channel_repeaters"):
-    pattern, repeater = settings.list("channel_repeaters")
-    repeaters.add(repeater)
+if settings.has("channel_repeater_cell"):
+    repeaters.add(settings.text("channel_repeater_cell"))
 logic = []
 for inst in block.getInsts():
     cell = inst.getMaster()

@@ -61,8 +61,17 @@ set spine_macros {
 # edge: 40 sites that hold three BUFx6f a row beside the taps and span the
 # M5 strap pair at 314.5 um, which joins the island's rails to the M6
 # straps through the channel.
-set repeater_island {east 44.442 40}
-set channel_repeaters {{ins_*} BUFx6f_ASAP7_75t_R}
+#
+# The request inputs and rsp_ready cross the west channel's 137 um in the
+# same way, and miss_ready the east one. Their slew rose with each reroute of the ECO rounds: req_vpn[18]
+# read 348 ps after the first round, and 374 ps with 60.8 ps of setup
+# missed at SS after the fourth, since wire buffers that the rounds put at
+# the spine's end do not shorten the port's wire (base of b2054ee). They get
+# the same island in the west channel, its east end 45.3 um from the west
+# edge, around the M5 strap pair at 44.5 um.
+set repeater_island {{east 44.442 40} {west 45.306 40}}
+set channel_repeaters {{east {ins_* miss_ready}} {west {req_* rsp_ready}}}
+set channel_repeater_cell BUFx6f_ASAP7_75t_R
 
 # Pins by edge, from its south or west end. They stand only where no slice
 # meets the edge, in the mouths of the channels on the west and east and

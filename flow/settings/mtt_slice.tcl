@@ -102,6 +102,10 @@ set spare_reach 14
 set spare_share_min 0.01
 set spare_share_max 0.02
 
+# clock tree: leaf sinks beyond this reach of their leaf buffer (um) get
+# a buffer of their own
+set clock_leaf_reach 30
+
 # placement
 set place_density 0.62
 set port_buffers 0
