@@ -628,12 +628,17 @@ both pool pin edges face east. The two ROB SRAMs stand back to back across
 the centre line. The two channels between the north and south slices are
 8.6 um wide and hold only repeaters. Requests and responses enter in the
 west channel mouth, and inserts and misses in the east one (M4 and M6).
-The insert inputs have the smallest budget (470 ps) and each gets a planned
-repeater (BUFx6f) in an island of 26 rows and 40 sites that the east
-channel keeps 44.4 um from the die's east edge, under an M5 strap pair that
-joins its rails to the channel's M6 straps. The island holds its taps and
-the 76 repeaters; the rest of it is blocked. The other channel wires run
-from their pins to the port buffers at the spine's end of the channel.
+Every input that crosses a channel gets a planned repeater (BUFx6f) in an
+island of 26 rows and 40 sites inside its channel, under an M5 strap pair
+that joins the island's rails to the channel's M6 straps: the insert
+inputs and ``miss_ready`` in the east channel's island, 44.4 um from the
+die's east edge (77 repeaters), and the request inputs and ``rsp_ready``
+in the west one's, whose east end is 45.3 um from the west edge (46
+repeaters). Each island holds its taps and repeaters; the rest of it is
+blocked. Driven by the port's driving cell alone over the channel's 137 to
+145 um, the insert inputs read up to 460 ps of slew, and ``req_vpn[18]``
+374 ps after the base's ECO rounds had routed it again. The outputs run
+from the port buffers at the spine's end of the channel to their pins.
 The ring enters on the north edge, and clocks, resets and scan on the south
 edge.
 
@@ -716,6 +721,14 @@ Each level builds its tree from its ``clk`` port, and the top also from
 ``ring_clk``. The tree builder balances the clock gates' branches against
 the ungated registers. Clock wires are estimated on M5 and route on the
 signal layers.
+
+In the slice, flops of a leaf that lie more than 30 um from the leaf's
+buffer get a clock buffer of their own beside them, fed from that leaf,
+with the other far flops within 15 um of the farthest. The tree builder
+spreads some gated leaves over a tall column, and the long wire then
+carries one buffer input instead of the flops. One such leaf's two far
+flops read 96.9 ps of clock slew at typical (limit 60) once its routed
+wire had grown from 70 to 125 um. The top has no such rule.
 
 An SRAM's clock pin is driven by a buffer placed beside it, whose input
 hangs on the root of the register tree. The SRAM is then clocked about

@@ -1,1 +1,1 @@
-b2054ee365213965d04aa7ed5a2b82e5d65ab97a
+9913f7c
