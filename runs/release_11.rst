@@ -56,19 +56,22 @@ of ``817343e``) included). Setup +14.8 ps,   ``req_region[4]`` to         regist
                                              record (run without          within 30 um, a fourth ECO round; not
                                              ``--record``). Setup         yet built to the end
                                              +10.3 ps
-``b2054ee``     FAIL, 27 passed: clocks      its own sign-off, partial at the routed wire of one gated leaf
-(resumed from   (96.9 ps at TT on            this landing: hold passes;   (``clknet_4_2__leaf_u_engine``
-the clock tree  ``u_engine.g_half[3]``       setup -60.8 ps at SS on      ``.g_half[3].half_clk``, five flops)
-in a copy of    ``.data[8]/CLK``, 2 of       ``req_vpn[18]`` to           grew from 70 to 125 um against the
-the run above)  4,414 pins). Setup +15.2     ``u_lookup_input``           same placement and leaf in the run
-                ps, hold +5.7 ps             ``.first_request[18]/D``,    of 285c797 (33 ps there); the cause,
-                                             and electrical (374 ps at    perhaps the spare clock wires that
-                                             ``wire11721/A``, 337 ps at   now run from the tree pins, is not
-                                             the port). The fourth ECO    traced. At the top, the fourth
-                                             round had mended one hold    round's edit and the port's slew and
-                                             miss (-3.9 ps at the skid's  setup miss are yet to be tied
-                                             ``data_out[21]``), changing  together
-                                             2 cells
+``b2054ee``     FAIL, 27 passed: clocks      its own sign-off, partial at Slice: leaf 4_2 of the gated clock
+(resumed from   (96.9 ps at TT on            this landing: hold passes;   ``u_engine.g_half[3].half_clk`` drove four
+the clock tree  ``u_engine.g_half[3]``       setup -60.8 ps at SS on      flops, two of them 34 um below its buffer;
+in a copy of    ``.data[8]/CLK``, 2 of       ``req_vpn[18]`` to           its global route detoured to 126 um (70 in
+the run above)  4,414 pins). Setup +15.2     ``u_lookup_input``           the run of 285c797) beside three spare
+                ps, hold +5.7 ps             ``.first_request[18]/D``,    clock buffers and their wires west at the
+                                             and electrical (374 ps at    far flops. Top: ``req_vpn[18]``'s 140 um
+                                             ``wire11721/A``, 337 ps at   channel wire, driven by the port's driving
+                                             the port). The fourth ECO    cell, read 348 ps after the first ECO
+                                             round had mended one hold    round, and each later round put a wire
+                                             miss (-3.9 ps at the skid's  buffer at its spine end, which does not
+                                             ``data_out[21]``), changing  shorten it, and routed it again (374 ps).
+                                             2 cells                      Fix ``9913f7c``: planned repeaters on every
+                                                                          input that crosses a channel, and far leaf
+                                                                          flops of the slice behind a clock buffer of
+                                                                          their own
 =============== ============================ ============================ ===========================================
 
 The project's own checks of the run of ``4056419``: scan shift through all
