@@ -70,11 +70,23 @@ def fill_island(side, patterns):
         raise SystemExit(f"{len(pins)} pins and {len(slots)} places for repeaters in the {side} island")
 
     # Pins and places in the same order from south to north, so that the
-    # channel's wires do not cross to reach their repeaters.
+    # channel's wires do not cross to reach their repeaters. The pins are
+    # shared out evenly over the rows, and each row fills its places from
+    # its west end on, next to its tap: the blocked sites carry no filler,
+    # so a repeater with a free place between it and the tap has an n-well
+    # that no tap reaches (7 such wells in the west island at sign-off's
+    # LVS, run of 04ab073, with every other place taken).
     pins.sort(key=lambda bterm: (centre_y(bterm), bterm.getName()))
-    slots.sort(key=lambda slot: (slot[0].getBBox().yMin(), slot[1]))
-    step = len(slots) / len(pins)
-    chosen = [slots[int(index * step)] for index in range(len(pins))]
+    by_row = {}
+    for row, x in slots:
+        by_row.setdefault(row.getBBox().yMin(), []).append((row, x))
+    row_slots = [sorted(by_row[y], key=lambda slot: slot[1]) for y in sorted(by_row)]
+    chosen = []
+    for index, places in enumerate(row_slots):
+        count = (index + 1) * len(pins) // len(row_slots) - index * len(pins) // len(row_slots)
+        if count > len(places):
+            raise SystemExit(f"{count} repeaters for a row of {len(places)} places in the {side} island")
+        chosen.extend(places[:count])
 
     used = {}
     for bterm, (row, x) in zip(pins, chosen):

@@ -31,10 +31,13 @@ foreach inst [$block getInsts] {
 # in hold repair with DPL-0036 on an input buffer and two fillers beside
 # it. They are put back where they stood unless a new or moved cell now
 # covers them, and only the gaps left get new ones, so the routed wires
-# beside them stay clean.
+# beside them stay clean. The gap fillers of earlier rounds count as
+# fillers too: taken by the removal and left out of the put-back, they
+# were lost in a round with nothing to change, and the top of 9913f7c
+# reached sign-off with n-wells that no tap reached.
 set fillers {}
 foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
+  if {[string match FILLER_* [$inst getName]] || [string match ECO_FILLER_* [$inst getName]]} {
     lappend fillers [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
   }
 }
@@ -361,7 +364,7 @@ foreach row [$block getRows] {
       foreach entry $fill_masters {
         lassign $entry width master
         if {$x + $width <= $x1} {
-          set inst [odb::dbInst_create $block $master "ECO_FILLER_[incr added]"]
+          set inst [odb::dbInst_create $block $master "ECO_FILLER_${stage}_[incr added]"]
           $inst setOrient [$row getOrient]
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED

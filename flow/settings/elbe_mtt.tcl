@@ -152,6 +152,12 @@ set spare_share_max 0.02
 set spare_ring_clock ring_clk
 set spare_ring_reach 20
 
+# clock tree: leaf sinks beyond this reach of their leaf buffer (um) get
+# a buffer of their own. Without it, a ring-clock leaf buffer drove the
+# ring node's core-to-ring synchroniser 125 um below it, and that flop
+# read 154 ps of clock slew at typical against 60 (run of 04ab073).
+set clock_leaf_reach 30
+
 # placement
 set place_density 0.62
 set port_buffers 1
@@ -174,9 +180,12 @@ set hold_setup_loss {}
 # -38/+48 ps.
 set port_clock_window 40
 set utilisation_ceiling 0.70
-# ECO repair margins on extracted parasitics
+# ECO repair margins on extracted parasitics. Hold keeps 10 ps: in flat
+# timing, with the slices' own trees on the clock root, the port path from
+# req_vpn[12] to the lookup skid read 8.6 ps worse than at the top alone
+# (-3.5 ps at SS against +5.1, run of 04ab073).
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
 set slvt_share_max 0.32
 
 # routing below the power layers
