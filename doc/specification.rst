@@ -634,7 +634,8 @@ that joins the island's rails to the channel's M6 straps: the insert
 inputs and ``miss_ready`` in the east channel's island, 44.4 um from the
 die's east edge (77 repeaters), and the request inputs and ``rsp_ready``
 in the west one's, whose east end is 45.3 um from the west edge (46
-repeaters). Each island holds its taps and repeaters; the rest of it is
+repeaters). Each island row fills its places from its tap on, so that
+every repeater's n-well reaches a tap; the rest of the island is
 blocked. Driven by the port's driving cell alone over the channel's 137 to
 145 um, the insert inputs read up to 460 ps of slew, and ``req_vpn[18]``
 374 ps after the base's ECO rounds had routed it again. The outputs run
@@ -722,13 +723,14 @@ Each level builds its tree from its ``clk`` port, and the top also from
 the ungated registers. Clock wires are estimated on M5 and route on the
 signal layers.
 
-In the slice, flops of a leaf that lie more than 30 um from the leaf's
+At both levels, flops of a leaf that lie more than 30 um from the leaf's
 buffer get a clock buffer of their own beside them, fed from that leaf,
 with the other far flops within 15 um of the farthest. The tree builder
-spreads some gated leaves over a tall column, and the long wire then
-carries one buffer input instead of the flops. One such leaf's two far
-flops read 96.9 ps of clock slew at typical (limit 60) once its routed
-wire had grown from 70 to 125 um. The top has no such rule.
+spreads some leaves over a long stretch, and the long wire then carries
+one buffer input instead of the flops. Without the rule, one slice
+leaf's two far flops read 96.9 ps of clock slew at typical (limit 60)
+once its routed wire had grown from 70 to 125 um, and at the top a
+ring-clock synchroniser 125 um from its leaf buffer read 154 ps.
 
 An SRAM's clock pin is driven by a buffer placed beside it, whose input
 hangs on the root of the register tree. The SRAM is then clocked about

@@ -1,1 +1,1 @@
-9913f7c
+868f4aa
