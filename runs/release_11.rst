@@ -87,6 +87,58 @@ The margins of that run are the ECO rounds' own 5 ps (``eco_setup_margin``
 and ``eco_hold_margin``): hold came out at +5.1 ps in the slice and
 +5.5 ps at the top, against +0.6 and +1.0 ps in release 1.0.
 
+Release run of ``04ab073``
+--------------------------
+
+``RECORD=1 make signoff`` of main at ``04ab073`` (base ``9913f7c``) in a
+clean clone with an empty build and the lock beside it, started at 09:28
+and ended ``19 passed, 3 failed`` by 10:47, with the base's own sign-off
+of both levels run beside it in ``build/base`` (``--record``).
+
+================================== ==============================================================
+item                               result
+================================== ==============================================================
+slice sign-off (changed bench)     SIGNOFF PASS, 28 checks: setup +6.2 ps, hold +5.6 ps, 36.4 mW,
+                                   clock slew 33.7 ps, 3,539.6 um2 of cells
+slice, the base's own sign-off     SIGNOFF PASS, 28 checks
+base top, its own sign-off         FAIL: ``lvs`` (7 n-wells that reach no tap) and ``clocks``
+                                   (153.9 ps at typical on ``u_ring_node.u_core_down_sync
+                                   .stage1/CLK``, 1 of 11,046 pins)
+the change                         88 patch cells on spares, 173 nets touched, 3 other nets
+                                   routed again; no ``DRT-1231``
+final top (``elbe_mtt_eco``)       FAIL, 29 passed: ``lvs`` and ``clocks`` as in the base; setup
+                                   +7.5 ps at SS, hold +4.0 ps at FF. ``equiv``, ``rtl``,
+                                   ``frozen``, ``slack``, ``electrical``, ``routing``, ``drc``,
+                                   ``gatesim``, ``power``, ``ir`` and ``mutants`` pass
+floorplan checks                   pass at both levels; top spares 82 clusters (9 with a ring
+                                   flop), 1.41% of the cell area, every cell within 17.9 um, 85
+                                   gates in use; slice 34, 1.28%, within 21.6 um
+static IR                          pass: VDD 2.525%, VSS 2.430% in total
+scan shift                         pass: slice 4 chains; top 20 chains, 28,413 flops on ``clk``
+                                   and 273 on ``ring_clk``
+flat timing                        fail at SS in both modes: hold -3.5 ps from ``req_vpn[12]`` to
+                                   ``u_lookup_input.u_skid.data_out[12]``, a top port path that
+                                   the top alone read at +5.1 ps; setup +7.5 ps
+================================== ==============================================================
+
+The channel repeaters took ``req_vpn[18]``'s slew and setup miss away, and
+the slice's far-leaf buffers its clock slew. The three faults left, and
+their fixes in base ``868f4aa``:
+
+- The n-wells: sign-off's message names five of the seven, four in the
+  west island and one in the spine. In the island a repeater stood with a
+  free place between it and the tap. The island's free places are blocked
+  and get no filler, so its n-well reached no tap. The rows now fill from
+  the tap on. The one in the spine lay in gaps that an ECO round had left
+  empty: gap fillers of an earlier round (``ECO_FILLER_*``) were
+  taken out with the rest but not recorded for putting back, and a round
+  with nothing to change put back only the recorded ones. They are now
+  recorded, and named by their round.
+- The clock slew: a ring-clock leaf buffer drove the core-to-ring
+  synchroniser 125 um below it (164 um of routed wire). The far-leaf rule
+  now applies at the top too.
+- Flat timing: the top's ECO now repairs hold to a 10 ps margin.
+
 Release run of ``817343e``
 --------------------------
 
