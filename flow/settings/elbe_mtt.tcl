@@ -155,8 +155,12 @@ set spare_ring_reach 20
 # clock tree: leaf sinks beyond this reach of their leaf buffer (um) get
 # a buffer of their own. Without it, a ring-clock leaf buffer drove the
 # ring node's core-to-ring synchroniser 125 um below it, and that flop
-# read 154 ps of clock slew at typical against 60 (run of 04ab073).
-set clock_leaf_reach 30
+# read 154 ps of clock slew at typical against 60 (run of 04ab073). At the
+# slice's 30 um, 11 of the 22 buffers fell on the miss queue's gated
+# leaves, whose port registers then came up to 80.8 ps after the mean at
+# SS against 58.8 (run of de96de0). The top of 285c797 passed the clock
+# checks with leaves reaching 62.2 um.
+set clock_leaf_reach 80
 
 # placement
 set place_density 0.62
