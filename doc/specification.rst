@@ -723,9 +723,11 @@ Each level builds its tree from its ``clk`` port, and the top also from
 the ungated registers. Clock wires are estimated on M5 and route on the
 signal layers.
 
-At both levels, flops of a leaf that lie more than 30 um from the leaf's
-buffer get a clock buffer of their own beside them, fed from that leaf,
-with the other far flops within 15 um of the farthest. The tree builder
+Flops of a leaf that lie more than 30 um (slice) or 80 um (top) from the
+leaf's buffer get a clock buffer of their own beside them, fed from that
+leaf, with the other far flops within half that reach of the farthest.
+At the top, 30 um put buffers on the miss queue's gated leaves and made
+its port registers 80.8 ps late at SS (limit 58.8). The tree builder
 spreads some leaves over a long stretch, and the long wire then carries
 one buffer input instead of the flops. Without the rule, one slice
 leaf's two far flops read 96.9 ps of clock slew at typical (limit 60)

@@ -1,1 +1,1 @@
-868f4aa
+377f70e
