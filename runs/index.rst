@@ -94,4 +94,9 @@ top, change on base         change (s/o)  +3.2    0       -18.4    0         0  
 285c797, same run
 slice, base b2054ee,        final (s/o)   +15.2   0       +5.7     0         0     3,535 um2 cells  release_11.rst
 resumed from the tree
+slice, release run of       final (s/o)   +6.2    0       +5.6     0         0     3,540 um2 cells  release_11.rst
+b208ae4 (base 377f70e)
+top, base 377f70e, same run final (s/o)   +6.5    0       +9.4     0         0     8,001 um2 cells  release_11.rst
+top, change on base         change (s/o)  +5.9    0       +9.4     0         0     8,001 um2 cells  release_11.rst
+377f70e, same run
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

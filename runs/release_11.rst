@@ -87,6 +87,53 @@ The margins of that run are the ECO rounds' own 5 ps (``eco_setup_margin``
 and ``eco_hold_margin``): hold came out at +5.1 ps in the slice and
 +5.5 ps at the top, against +0.6 and +1.0 ps in release 1.0.
 
+Release run of ``b208ae4``
+--------------------------
+
+``RECORD=1 make signoff`` of main at ``b208ae4`` (base ``377f70e``). It
+was resumed in the build of the run of ``04ab073`` below, after a second
+resumed pass at ``de96de0`` (base ``868f4aa``) that the next change
+stopped: stages whose inputs' content changed were built again (the top
+from synthesis on, the slice's ECO rounds on), the rest reused. It
+started at 12:50 and ended ``22 passed, 0 failed``, with the base's own
+sign-off of both levels run beside it in ``build/base`` (``--record``).
+
+================================== ==============================================================
+item                               result
+================================== ==============================================================
+slice sign-off (changed bench)     SIGNOFF PASS, 28 checks: setup +6.2 ps, hold +5.6 ps, 36.4 mW,
+                                   clock slew 33.7 ps, 3,539.6 um2 of cells
+slice, the base's own sign-off     SIGNOFF PASS, 28 checks
+base top, its own sign-off         SIGNOFF PASS, 30 checks: setup +6.5 ps, hold +9.4 ps, 181.5
+                                   mW, clock slew 47.0 ps
+the change                         89 patch cells on spares, 176 nets touched, 2 other nets routed
+                                   again (``_35260_``, ``net10775``); no ``DRT-1231``
+final top (``elbe_mtt_eco``)       SIGNOFF PASS, 31 checks, ``frozen``, ``equiv`` and ``rtl``
+                                   among them: setup +5.9 ps, hold +9.4 ps, 181.5 mW, clock slew
+                                   47.2 ps, 8,000.7 um2 of cells
+floorplan checks                   pass at both levels; top spares 84 clusters (9 with a ring
+                                   flop), 1.44% of the cell area, every logic cell within 15.9 um,
+                                   86 gates in use; slice 34, 1.28%, within 21.6 um
+static IR                          pass: VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% =
+                                   2.430%
+scan shift                         pass: slice 4 chains; top 20 chains, 28,415 flops on ``clk``
+                                   and 273 on ``ring_clk``
+flat timing                        pass in both modes at every corner: setup +5.9 ps at SS, hold
+                                   +5.6 ps at FF
+================================== ==============================================================
+
+At the top's far-leaf reach of 80 um the tree stage of this run found no
+leaf sink that far out (``far leaf sinks: 0 buffers``), so the rule did
+not act here; the ring-clock synchroniser's 125 um leaf of ``04ab073`` did
+not recur in this tree. The pass at ``de96de0`` (reach 30 um) had put 22
+buffers at the top; its final top passed ``lvs``, ``slack`` and every
+other check that had run but failed ``clocks``: port registers of the
+miss queue 80.8 ps after the mean at SS (limit 58.8), 29 of 684 over.
+
+``doc/images/elbe_mtt_change_b208ae4.png`` is this run's final top,
+written by the flow's final image stage (``build/elbe_mtt_eco/6_final.png``).
+``runs/signoff.csv`` holds the figures that this run recorded.
+
 Release run of ``04ab073``
 --------------------------
 
