@@ -18,54 +18,45 @@ the ROB banks between them, its routing reaching out through the channels
 between the slices.
 
 **Status.** Release 1.0, commit `8b9f0e3`, is signed off at both levels
-(below). Release 1.1 is in progress and not signed off. It adds spare
-cells to both levels and one functional change made on metal alone,
-`STATUS[2]` `pool_exhausted` (`runs/release_11.rst`):
+(below). Release 1.1 is commit `b208ae4` on main (base `377f70e`, named
+in `flow/eco/base_commit`): its release run, `RECORD=1 make signoff`,
+ended `22 passed, 0 failed` (`runs/release_11.rst`, section "Release run
+of `b208ae4`"). It adds spare cells to both levels and one functional
+change made on metal alone, `STATUS[2]` `pool_exhausted`:
 
-- The changed RTL, bench, model and documents are in `rtl/`, `tb/`,
-  `model/` and `doc/`. The bench passes all 16 runs at the top and 15 at
-  the slice, with coverage and mutants as at release 1.0.
-- The release run of `817343e` (`RECORD=1 make signoff` in a clean
-  clone, base `285c797`) gave `SIGNOFF PASS` on `mtt_slice` (28 checks:
-  setup +14.8 ps, hold +5.0 ps; 29 in the base's own run of it). The
-  base top failed its own sign-off on one hold path (-1.0 ps at SS, from
-  `req_region[4]`). The final top `elbe_mtt_eco` passed 30 checks,
-  `equiv`, `rtl`, `frozen`, DRC, LVS and gate simulation among them, and
-  failed `slack` alone: hold -18.4 ps between the patch's two new
-  registers, whose spare flops the base had clocked 170 ps apart. The
-  project's floorplan and IR checks passed at both levels; scan shift
-  passed on the slice and, after a path fix of the script, on the final
-  top (20 chains); flat timing failed on the same hold path.
-- `b2054ee`, the base that `flow/eco/base_commit` now names, hangs the
-  spare flops' clock buffers on ungated leaves and adds a fourth ECO
-  round for the port path. Resumed from the clock tree in a copy of the
-  build above, its slice failed `clocks` (96.9 ps on two flops of one
-  gated leaf, whose routed wire grew from 70 to 125 um against the run
-  of `285c797`). Its top's own sign-off, partial at this landing, read
-  hold passing (the fourth ECO round mended a -3.9 ps miss) but setup
-  -60.8 ps at SS on `req_vpn[18]` and 374 ps of slew on that port's
-  wire buffer. No base has yet passed sign-off at both levels.
-- `make signoff` builds release 1.1 (base, change and sign-off); its run
-  of `817343e` took 2 h 23 min from the clock tree on, after a first
-  pass that stopped on the base before.
+- `mtt_slice`: `SIGNOFF PASS`, 28 checks (setup +6.2 ps, hold +5.6 ps).
+- The base top `elbe_mtt`, its own sign-off: `SIGNOFF PASS`, 30 checks
+  (setup +6.5 ps, hold +9.4 ps).
+- The change: 89 patch cells on spares, 176 nets touched, 2 untouched
+  nets routed again.
+- The final top `elbe_mtt_eco`: `SIGNOFF PASS`, 31 checks, `frozen`,
+  `equiv` and `rtl` among them (setup +5.9 ps, hold +9.4 ps).
+- The project's checks all pass: floorplan at both levels, static IR,
+  scan shift (20 chains at the top) and flat timing (+5.9 ps setup, +5.6
+  ps hold).
+- That run was resumed in the build of two earlier passes (at `04ab073`
+  and `de96de0`), so only the stages whose inputs changed were built
+  again; a clean-checkout run of `b208ae4` has not been made. `make
+  handoff` of 1.1 has not been run (open items).
 
 ## Targets and results
 
 Figures are worst over modes and corners on extracted parasitics unless
 a row says otherwise. The first table gives release 1.1's, from its
-release run of `817343e` (base `285c797`, `runs/release_11.rst`), which
-is not signed off; the second gives release 1.0's, from the run of
-`8b9f0e3` (`runs/top_eco_closure.rst`).
+release run of `b208ae4` (base `377f70e`, `runs/release_11.rst`); the
+second gives release 1.0's, from the run of `8b9f0e3`
+(`runs/top_eco_closure.rst`).
 
-| target | limit | 1.1 base (`285c797`) | 1.1 final top (`elbe_mtt_eco`) |
+| target | limit | 1.1 base (`377f70e`) | 1.1 final top (`elbe_mtt_eco`) |
 |---|---|---|---|
-| core clock at SS | 1.176 ns | slice +14.8 ps, top +10.3 ps | +3.2 ps; flat +3.2 ps |
-| hold | no violation at any corner | slice +5.0 ps; top -1.0 ps at SS (one port path) | -18.4 ps at SS (patch registers on spare flops), flat the same |
-| spare cells | 1 to 2% of cell area | slice 34 clusters, 1.28%, every cell within 21.2 um; top 84 clusters (9 with a ring flop), 1.44%, within 16.1 um | 89 of the top's spare gates in use, 92 cells of the patch |
-| static IR drop at 1.25 times workload power | 3% per rail | sign-off's `ir` passes at both levels; the project's script on the slice: VDD 0.220%, VSS 0.216% | VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% = 2.430% |
+| core clock at SS | 1.176 ns | slice +6.2 ps, top +6.5 ps | +5.9 ps; flat +5.9 ps |
+| hold | no violation at any corner | slice +5.6 ps, top +9.4 ps | +9.4 ps; flat +5.6 ps at FF |
+| clock slew at typical | 60 ps | slice 33.7 ps, top 47.0 ps | 47.2 ps |
+| spare cells | 1 to 2% of cell area | slice 34 clusters, 1.28%, every logic cell within 21.6 um; top 84 clusters (9 with a ring flop), 1.44%, within 15.9 um | 86 of the top's spare gates in use, 89 cells of the patch |
+| static IR drop at 1.25 times workload power | 3% per rail | sign-off's `ir` passes at both levels | VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% = 2.430% |
 | power | | slice 36.4 mW, top 181.5 mW | 181.5 mW |
 | scan | full scan, chains by clock | slice 4 chains | 20 chains, 28,415 flops on `clk`, 273 on `ring_clk` |
-| sign-off | SIGNOFF PASS | slice PASS (28 checks); top FAIL, 29 passed (`slack`, `record`) | FAIL, 30 passed (`slack`) |
+| sign-off | SIGNOFF PASS | slice PASS (28 checks), top PASS (30) | PASS (31) |
 
 Release 1.0 (`8b9f0e3`):
 
@@ -195,28 +186,22 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.1, in the order that unblocks most:
 
-- A base that signs off at both levels. The slice of `b2054ee` failed
-  `clocks` on one gated leaf whose routed wire nearly doubled; whether
-  the spare clock wires that now run from the tree pins caused the
-  detour is to be found, and the west column's spares (10 of 34 on the
-  fall-back) may need their buffers nearer the flops. The base of
-  `285c797` failed at the top on one port's hold (-1.0 ps at SS); the
-  fourth ECO round of `b2054ee` mended hold at the top, but that top
-  then missed setup (-60.8 ps) and slew (374 ps) on `req_vpn[18]`, not yet
-  traced to its edit (`runs/release_11.rst`). That
-  base's own sign-off of both levels is to be run beside it with
-  `--record`, as its committed figures are release 1.0's.
-- The change on that base and its whole sign-off. On the base of
-  `285c797` the final top passed every check but `slack` (hold -18.4 ps
-  between the patch's registers). The change stage does not itself check
-  the clock arrival of the spare flops that it picks.
-- The change's detailed route retried after `DRT-1231` on a pin that it
-  did not touch and then routed 29,097 untouched nets again (one in the
-  trials without that error). The cause is not traced, and the held-net
-  route has not been tried.
-- `make handoff` of a signed-off 1.1 build, and the 1.1 views and figures
-  in the integration notes (which give the chain lengths and spares of
-  the run of `817343e` now).
+- `make handoff` of the signed-off 1.1 build, and the 1.1 views and
+  figures in the integration notes (which give the chain lengths and
+  spares of the run of `817343e` now).
+- A `RECORD=1 make signoff` of `b208ae4` from a clean checkout. The
+  release run that signed it off was resumed in an earlier pass's build.
+- The top's far-leaf reach (80 um) did not act in the signed-off run: its
+  tree had no leaf sink that far out. The 125 um ring-clock leaf that
+  broke the clock slew limit in the run of `04ab073` is not known to be
+  prevented by anything else.
+- The change's detailed route, when it stops on `DRT-1231`, retries in
+  the same session and then routes nearly every net again (29,097 in the
+  run of `817343e`, 26,678 with changed geometry). The signed-off run
+  met no `DRT-1231`. A retry in a fresh session and the held-net route
+  have not been tried.
+- The change stage does not itself check the clock arrival of the spare
+  flops that it picks.
 
 Release 1.0's items, still open:
 
@@ -264,14 +249,20 @@ lock in beside the checkout, `RECORD=1 make signoff`, then `make handoff`
 with `HANDOFF_OUT` set to a folder outside `build/` (the guard of that
 commit refuses its own default).
 
-Release 1.1 (in progress, not signed off) holds:
+Release 1.1 is commit `b208ae4` (base `377f70e`), signed off in the
+resumed release run of `runs/release_11.rst`. It holds:
 
 - Spare cells at both levels, placed after global placement, tied off and
   held `dont_touch`, their scan flops stitched into their domain's chains
   and clocked through buffers of their own beside a leaf of the ungated
   tree (the specification's floorplan section). The floorplan check
   holds each level to its clusters.
-- ECO repair margins of 5 ps for setup and hold, a fourth ECO round, the
+- Planned channel repeaters on every input that crosses a channel (a
+  west island for the request inputs and `rsp_ready`), and far leaf
+  flops behind a clock buffer of their own (30 um in the slice, 80 um at
+  the top).
+- ECO repair margins of 5 ps for setup and hold (10 ps for hold at the
+  top), a fourth ECO round, gap fillers kept over the rounds, the
   fillers taken out before the ECO's repairs, and a slew limit on the
   crossbar buses into the slices at global route, which took the first
   ECO round's slew repairs at the top from 33 to 13
