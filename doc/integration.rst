@@ -18,28 +18,35 @@ test and time the block.
 Changes in release 1.1
 ----------------------
 
-Release 1.1 keeps the outline, the pins, the ports and the M8 and M9
-bump straps of release 1.0. For the chip it changes three things. Its
-views are not yet released, and the figures in the rest of these notes
-are release 1.0's.
+Release 1.1 is commit ``b208ae4``. It keeps the outline, the pins, the
+ports and the M8 and M9 bump straps of release 1.0. Its views come from
+the build of its release run (``RECORD=1 make signoff``, which ended
+``22 passed, 0 failed``), and the figures in these notes are that run's
+unless they name release 1.0. For the chip it changes four things.
 
 - Register map. ``STATUS`` gains bit 2, ``pool_exhausted``, which is
   sticky, set when a slice's pool reply refuses an append for want of a
   free bucket, and cleared only by a core reset. In release 1.0 the bit
-  reads 0. The Elbe-MTT interface document gives its rules.
+  reads 0. No other register or bit moves. The Elbe-MTT interface
+  document gives its rules.
 - Spare cells. Both levels carry clusters of spare gates, ties and scan
   flops for later metal-only changes (the specification's floorplan
-  section). In the release run of ``817343e`` (base ``285c797``, not
-  signed off) a slice holds 34 clusters and the spine 84, 9 of them with
-  a ``ring_clk`` flop, and the change of release 1.1 uses 92 of the
-  spine's spare cells (89 gates and its three registers' flops).
+  section). A slice holds 34 clusters (1.28% of its cell area, every
+  logic cell within 21.6 um of one) and the spine 84 (1.44%, within
+  15.9 um), 9 of them with a ``ring_clk`` flop. The change of release 1.1
+  is made on 89 of the spine's spare cells: 86 gates and the flops of its
+  three new registers (``pool_exhausted`` and bit 174 of the core's and
+  the ring node's snapshot). The slices' spares are all unused. A spare
+  gate's output is left open, so the netlist has 340 such drivers in a
+  slice and 755 in the spine with no net; the parasitics have nothing to
+  annotate on them.
 - Scan. The spare flops are in the chains of their clock, so the chains
-  are longer than in the table below. The scan shift simulation of that
-  run's final top printed ``SCAN PASS: 20 chains`` with 28,415 flops on
-  ``clk`` and 273 on ``ring_clk`` (against 28,195 and 264): slice chains
-  of 1,103 (inverted) and 1,104 (direct) flops, alternating, top chains
-  16 and 17 of 3,586 (direct), chain 18 of 3,587 (inverted), and the ring
-  chain 19 of 273 (inverted, against direct in release 1.0).
+  are longer than in release 1.0 (the table under Scan gives both). The
+  ring chain 19 now gives the complement of its input (direct in
+  release 1.0).
+- Views. The final top is the database of the change, signed off as
+  ``elbe_mtt_eco``; its views keep the names ``elbe_mtt.*``. The netlist
+  has 47,131 instances at the top and 22,051 in a slice.
 
 Placement
 ---------
@@ -70,9 +77,8 @@ pins are on the north edge and the clock, reset and scan pins on the south
 edge, both along the spine (M5 and M7). The supply pins are the M9 straps
 under the bumps (see Power below).
 
-The figures in these notes come from the build of release 1.0 (commit
-``8b9f0e3``) on the outline of 357.588 x 250.584 um with an 88.56 um
-spine.
+The outline, the pins and the slices' places are those of release 1.0
+(commit ``8b9f0e3``), which release 1.1 keeps.
 
 Ports
 -----
@@ -210,24 +216,26 @@ inputs of their clock.
 
 There are 20 chains at the top ports. The lengths below come from the scan
 shift simulation (``scripts/scan_shift.py``) on the final netlists of the
-release build, which printed ``SCAN PASS: 20 chains`` with 28,195 scan
-flops on ``clk`` and 264 on ``ring_clk``. The record "ECO stage: slew on
-extracted wires, channels, and neighbours of new wires" gives that run.
-The lengths equal those of the first pass. "Inverted" means that
-``scan_out`` gives the complement of the bits shifted in.
+release run of ``b208ae4``, which printed ``SCAN PASS: 20 chains`` with
+28,415 scan flops on ``clk`` and 273 on ``ring_clk``. Release 1.0's
+lengths (28,195 and 264 flops, run of ``8b9f0e3``) are given beside them.
+"Inverted" means that ``scan_out`` gives the complement of the bits
+shifted in.
 
-============== ================================ ============ ===== ========
-``scan_in``    chains                           clock        flops out
-============== ================================ ============ ===== ========
-0 to 3         ``u_slice0`` chains 0 to 3       ``clk``      1,095 inverted
-4 to 7         ``u_slice1`` chains 0 to 3       ``clk``      1,095 inverted
-8 to 11        ``u_slice2`` chains 0 to 3       ``clk``      1,095 inverted
-12 to 15       ``u_slice3`` chains 0 to 3       ``clk``      1,095 inverted
-16             top core chain                   ``clk``      3,558 direct
-17             top core chain                   ``clk``      3,558 direct
-18             top core chain                   ``clk``      3,559 inverted
-19             ring chain                       ``ring_clk`` 264   direct
-============== ================================ ============ ===== ========
+============== ================================ ============ ===================== ================
+``scan_in``    chains                           clock        1.1 flops, out        1.0 flops, out
+============== ================================ ============ ===================== ================
+0 to 15, even  each slice's chains 0 and 2      ``clk``      1,103 inverted        1,095 inverted
+1 to 15, odd   each slice's chains 1 and 3      ``clk``      1,104 direct          1,095 inverted
+16             top core chain                   ``clk``      3,586 direct          3,558 direct
+17             top core chain                   ``clk``      3,586 direct          3,558 direct
+18             top core chain                   ``clk``      3,587 inverted        3,559 inverted
+19             ring chain                       ``ring_clk`` 273   inverted        264   direct
+============== ================================ ============ ===================== ================
+
+``scan_in[0]`` to ``[3]`` go to ``u_slice0``'s chains 0 to 3, ``[4]`` to
+``[7]`` to ``u_slice1``'s, ``[8]`` to ``[11]`` to ``u_slice2``'s and
+``[12]`` to ``[15]`` to ``u_slice3``'s.
 
 Power
 -----
@@ -273,17 +281,19 @@ The specification's limit of 3% static drop per rail at 1.25 times the
 peak-workload power is shared between the levels, since their drops add.
 At the workload's power the top has 2.0% (bumps to the slice pins and the
 spine's cells) and the slice 0.4% (its pins to its cells). At 1.25 times
-that is 2.5% and 0.5%. Our static analysis on the routed databases of the
-release build gives the figures below, at 1.25 times the workload's power.
+that is 2.5% and 0.5%. Our static analysis (``scripts/ir_static.py``) on
+the routed databases of the release run of ``b208ae4`` gives the figures
+below, at 1.25 times the workload's power, with release 1.0's (run of
+``8b9f0e3``) beside them.
 The Elbe-MTT static IR drop report gives them per level with their power.
 
-============ ======== ======== =====================
-level        VDD      VSS      allowed at 1.25 times
-============ ======== ======== =====================
-top          2.300%   2.204%   2.5%
-slice        0.220%   0.216%   0.5%
-total        2.520%   2.420%   3%
-============ ======== ======== =====================
+============ ======== ======== ============ ============ =====================
+level        VDD      VSS      VDD, 1.0     VSS, 1.0     allowed at 1.25 times
+============ ======== ======== ============ ============ =====================
+top          2.305%   2.214%   2.300%       2.204%       2.5%
+slice        0.220%   0.216%   0.220%       0.216%       0.5%
+total        2.525%   2.430%   2.520%       2.420%       3%
+============ ======== ======== ============ ============ =====================
 
 These figures are estimates, since half the power is the specification's
 SRAM estimate.
@@ -312,8 +322,11 @@ constraints         ``LEVEL.func.sdc``,             func, shift      the committ
 =================== =============================== ================ =====================================
 
 The kit has one extraction rule set, and the three SPEF files are
-therefore one extraction under three names. The SRAM cells in the GDS are empty, because
-the kit ships no SRAM layout.
+therefore one extraction under three names. The SRAM cells in the GDS are
+empty, because the kit ships no SRAM layout. The spare gates' outputs and
+some SRAM read bits that the logic does not use have no net and no
+parasitics: 755 spare and 38 SRAM outputs at the top, 340 and 8 in a
+slice.
 
 What was run and what was not
 -----------------------------
@@ -322,21 +335,32 @@ What was run and what was not
   it under a derate of 10%, against 5% on the cells and wires. Any path
   through an SRAM is therefore an estimate at SS and FF.
 - The IR figures rest on the specification's SRAM power estimates at full
-  activity, 94 mW of the top's 180.7 mW on the workload and 19 mW of each
-  slice's 36.2 mW. They are estimates.
+  activity, 94 mW of the top's 181.5 mW on the workload and 19 mW of each
+  slice's 36.4 mW (release run of ``b208ae4``). They are estimates.
 - LVS comes from the sign-off run alone. The flow has no LVS run that
   works with the tools as installed, so there is no second LVS figure.
-- Both levels are signed off in release 1.0, the ``make signoff`` run of
-  ``8b9f0e3`` from a clean checkout. ``mtt_slice`` passes 28 checks and
-  ``elbe_mtt`` 30, and the project's floorplan, scan shift, IR and flat
-  timing checks pass. The views of the hand-off come from that build.
-- Timing margins are small. Setup is +1.1 ps in the slice and +3.8 ps at
-  the top, and hold +0.6 ps in the slice and +1.0 ps at the top at FF.
-  Flat timing across the hierarchy reads +3.8 ps of setup at SS and
-  +1.0 ps of hold at FF. A chip that puts more load or delay on a port
-  than the budgets in the port tables allow will not keep these.
-- The port registers stand within 50.8 ps of the clock's mean arrival
-  at SS, against the 58.8 ps that the port budgets assume.
-- The IR figures of the tables above come from the routed databases of
-  release 1.0. Sign-off's own analysis reads 0.18% and 0.17% (VDD, VSS)
-  in the slice and 1.98% and 1.89% at the top at the workload's power.
+- Release 1.1 is signed off in the release run of ``b208ae4``
+  (``RECORD=1 make signoff``, ``22 passed, 0 failed``): ``mtt_slice``
+  passes 28 checks, the base top ``elbe_mtt`` 30 and the final top
+  ``elbe_mtt_eco`` 31, ``frozen``, ``equiv`` and ``rtl`` among them, and
+  the project's floorplan, spare, scan shift, IR and flat timing checks
+  pass. That run was resumed in the build of earlier passes, rebuilding
+  the stages whose inputs had changed; a run from a clean checkout is
+  recorded in the run table when made. The views of the hand-off come
+  from that build: ``make handoff`` collected both levels and read every
+  view back in 146 s (the record "Hand-off views and their read-back").
+- Release 1.0 is signed off in the ``make signoff`` run of ``8b9f0e3``
+  from a clean checkout: ``mtt_slice`` 28 checks, ``elbe_mtt`` 30.
+- Timing margins. In release 1.1 setup is +6.2 ps in the slice and
+  +5.9 ps at the final top, and hold +5.6 ps in the slice and +9.4 ps at
+  the top. Flat timing across the hierarchy reads +5.9 ps of setup at SS
+  and +5.6 ps of hold at FF (+15.0 ps at SS, +9.1 ps at TT). Release 1.0
+  had +1.1 and +3.8 ps of setup and +0.6 and +1.0 ps of hold. A chip that
+  puts more load or delay on a port than the budgets in the port tables
+  allow will not keep these.
+- The port registers stand within 47.4 ps of the clock's mean arrival
+  at SS (``u_miss_queue`` entry 2), against the 58.8 ps that the port
+  budgets assume (50.8 ps in release 1.0).
+- Sign-off's own IR analysis of release 1.1, at the workload's power,
+  reads 0.18% and 0.17% (VDD, VSS) in the slice and 1.99% and 1.90% at
+  the final top.

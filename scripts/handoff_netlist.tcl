@@ -20,8 +20,8 @@ link_design -no_black_boxes $design
 puts "$design.v: [llength [get_cells *]] instances, [llength [get_nets *]] nets, [llength [get_ports *]] ports"
 
 # Each corner's parasitics under a name of their own, so that each is
-# counted alone. A driver whose net reaches nothing else has no wire to
-# extract, and is listed but not counted.
+# counted alone. A driver whose net reaches nothing else, or that has no
+# net at all, has no wire to extract, and is listed but not counted.
 foreach corner $parasitics {
   read_spef -name $corner -corner $corner $folder/${design}_$corner.spef
   # The body runs in the procedure's own scope, so the corner goes in by value.
@@ -36,8 +36,9 @@ foreach corner $parasitics {
       continue
     }
     set pin [get_pins [string trim $line]]
+    # An output left open (a spare gate's) has no net: OpenSTA gives NULL.
     set net [get_nets -quiet -of_objects $pin]
-    set ends [expr {$net eq "" ? 1 : [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    set ends [expr {$net in {"" NULL} ? 1 : [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
     if {$ends == 1} {
       lappend unloaded [get_full_name $pin]
     } else {
@@ -48,7 +49,9 @@ foreach corner $parasitics {
     error "${design}_$corner.spef leaves [llength $missing] drivers without parasitics ([lrange $missing 0 4])\
       and $partial in part"
   }
-  puts "${design}_$corner.spef: every loaded net annotated; [llength $unloaded] drivers reach no load ([lrange $unloaded 0 3])"
+  set others [lsearch -all -inline -not -glob $unloaded spare_*]
+  puts "${design}_$corner.spef: every loaded net annotated; [llength $unloaded] drivers reach no load,\
+    [expr {[llength $unloaded] - [llength $others]}] of them spare cells' (others: [llength $others], [lrange $others 0 5])"
 }
 
 # constraints, read on the built tree
