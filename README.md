@@ -36,8 +36,12 @@ change made on metal alone, `STATUS[2]` `pool_exhausted`:
   ps hold).
 - That run was resumed in the build of two earlier passes (at `04ab073`
   and `de96de0`), so only the stages whose inputs changed were built
-  again; a clean-checkout run of `b208ae4` has not been made. `make
-  handoff` of 1.1 has not been run (open items).
+  again; a clean-checkout run of `b208ae4` has not been made (open
+  items).
+- `make handoff` on that build read every view of both levels back in
+  146 s, once the read-back counted the spare gates' open outputs as
+  unloaded (`ffbe1ac`, `runs/handoff_views.rst`, section "Hand-off of
+  release 1.1").
 
 ## Targets and results
 
@@ -173,8 +177,9 @@ netlist, SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, the SDC of
 each mode) with a manifest of sizes, checksums and the commit, and reads
 each view back with the tool that takes it; it fails on a view that does
 not read. On the signed-off build of `8b9f0e3` every view of both levels
-read back in 138 s; on the build of `94f3bda`, truncated, empty and
-missing copies made it fail (`runs/handoff_views.rst`).
+read back in 138 s, and on that of `b208ae4` (release 1.1) in 146 s; on
+the build of `94f3bda`, truncated, empty and missing copies made it fail
+(`runs/handoff_views.rst`).
 
 Single stages: `make slice-place`, `slice-cts`, `slice-route`,
 `slice-final`, `slice-views`, `slice-check`, `slice-ir-static`, and the
@@ -186,9 +191,6 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.1, in the order that unblocks most:
 
-- `make handoff` of the signed-off 1.1 build, and the 1.1 views and
-  figures in the integration notes (which give the chain lengths and
-  spares of the run of `817343e` now).
 - A `RECORD=1 make signoff` of `b208ae4` from a clean checkout. The
   release run that signed it off was resumed in an earlier pass's build.
 - The top's far-leaf reach (80 um) did not act in the signed-off run: its
@@ -270,6 +272,13 @@ resumed release run of `runs/release_11.rst`. It holds:
 - `STATUS[2]` `pool_exhausted`, the functional change after freeze,
   made on the base's routed top with its spare cells
   (`flow/eco_change.py`, `flow/eco/`).
+
+`make handoff` on the release run's build reads back every view of both
+levels, with `scripts/handoff_netlist.tcl` of `ffbe1ac` (the read-back of
+`b208ae4` takes the spare gates' open outputs for unannotated nets and
+fails; the build reads no file that this commit changes). The
+integration notes give the register map, spares, chain lengths and
+views of 1.1.
 
 To rebuild the base alone: `git checkout` the commit in
 `flow/eco/base_commit`, copy the lock in, `RECORD=1 make signoff`. To
