@@ -322,7 +322,7 @@ $(ECO_OUT)/start.odb: $(BASE)/build/elbe_mtt/6_final.odb
 	mkdir -p $(@D)/reports
 	cp $(BASE)/build/elbe_mtt/reports/scan_chains.txt $(@D)/reports/
 
-$(ECO_OUT)/5_6_change.odb: $(ECO_OUT)/start.odb $(call stamp,flow/eco_change.py $(CHANGE) $(patsubst %.toml,%.sv,$(CHANGE))) $(FLOW)
+$(ECO_OUT)/5_6_change.odb: $(ECO_OUT)/start.odb $(call stamp,flow/eco_change.py flow/route_incremental.tcl flow/route_fresh.tcl $(CHANGE) $(patsubst %.toml,%.sv,$(CHANGE))) $(FLOW)
 	$(call step,5_6_change,$(ODBPY) flow/eco_change.py $< $(CHANGE) $@)
 
 .PHONY: handoff

@@ -5,6 +5,7 @@ import json
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tomllib
@@ -372,18 +373,74 @@ for name in sorted(touched):
         odb.dbWire_destroy(net.getWire())
 design.evalTclString(f"global_route -end_incremental -congestion_report_file {out}/reports/eco_change_congestion.rpt")
 design.evalTclString("source flow/route_incremental.tcl")
-design.evalTclString("set ::route_failed [catch {route_incremental eco_change} ::route_message]")
-if design.evalTclString("set ::route_failed") != "0":
-    fail(design.evalTclString("set ::route_message"))
+
+
+def tcl_call(command):
+    if design.evalTclString(f"catch {{{command}}} ::route_result") != "0":
+        fail(design.evalTclString("set ::route_result"))
+    return design.evalTclString("set ::route_result")
+
+
+# A detailed route that stops on DRT-1231 leaves the database with no wire,
+# and a retry in this session then routed nearly every net again (29,777
+# untouched nets in one run of this stage, against 2 where the first
+# attempt passed). The database is therefore written before the first
+# attempt, and each further attempt starts from it in a session of its
+# own (flow/route_fresh.tcl), with the nets of every pin that stopped an
+# attempt released as well.
+ATTEMPTS = 6
+unrouted = f"{out}/eco_change_unrouted.odb"
+design.writeDb(unrouted)
+routed = None
+attempt = 1
+pins = []
+pin = tcl_call(f"route_attempt eco_change {attempt}")
+while pin:
+    pins.append(pin)
+    if attempt >= ATTEMPTS:
+        fail(f"detailed route stopped on DRT-1231 in {attempt} attempts, at {' '.join(pins)}")
+    attempt += 1
+    routed = f"{out}/eco_change_routed.odb"
+    session_log = f"{out}/reports/eco_change_session_{attempt}.log"
+    pin_list = design.evalTclString(f"list {' '.join('{' + name + '}' for name in pins)}")
+    with open(session_log, "w") as handle:
+        result = subprocess.run(
+            ["openroad", "-no_init", "-no_splash", "-exit", "flow/route_fresh.tcl"],
+            stdout=handle, stderr=subprocess.STDOUT,
+            env={**os.environ, "DATABASE": unrouted, "ROUTED": routed, "PINS": pin_list,
+                 "STAGE": "eco_change", "ATTEMPT": str(attempt)})
+    with open(session_log) as handle:
+        lines = handle.read().splitlines()
+    print(f"detailed route attempt {attempt}, in a session of its own from {unrouted}: "
+          f"exit {result.returncode} ({session_log})")
+    print("\n".join(line for line in lines if line.startswith("detailed route attempt")))
+    stop = [line[len("stopped at "):] for line in lines if line.startswith("stopped at ")]
+    if result.returncode == 3 and len(stop) == 1:
+        pin = stop[0]
+    elif result.returncode == 0 and not stop:
+        pin = ""
+    else:
+        fail(f"detailed route attempt {attempt} stopped, exit {result.returncode}:\n" + "\n".join(lines[-20:]))
+if routed:
+    routed_db = odb.dbDatabase.create()
+    odb.read_db(routed_db, routed)
+    routed_block = routed_db.getChip().getBlock()
+else:
+    routed_block = block
 
 # nets that the router moved beside the touched ones
-after = {net.getName(): signature(net) for net in block.getNets() if not net.isSpecial()}
+after = {net.getName(): signature(net) for net in routed_block.getNets() if not net.isSpecial()}
 moved = sorted(name for name, wire in before.items()
                if name not in touched and name not in renamed and name not in removed and after.get(name) != wire)
 report.append(f"{len(nodes)} patch cells on spares, {len(touched)} nets touched, "
+              f"detailed route in {attempt} attempt{'s' if attempt > 1 else ''}"
+              f"{', the later ones in sessions of their own' if attempt > 1 else ''}, "
               f"{len(moved)} other nets routed again: {' '.join(moved[:40])}")
 print(report[-1])
 with open(f"{out}/reports/eco_change.txt", "w") as handle:
     handle.write("\n".join(report) + "\n")
     handle.write("\n".join(f"moved {name}" for name in moved) + "\n")
-design.writeDb(target)
+if routed:
+    shutil.copyfile(routed, target)
+else:
+    design.writeDb(target)

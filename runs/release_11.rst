@@ -87,6 +87,89 @@ The margins of that run are the ECO rounds' own 5 ps (``eco_setup_margin``
 and ``eco_hold_margin``): hold came out at +5.1 ps in the slice and
 +5.5 ps at the top, against +0.6 and +1.0 ps in release 1.0.
 
+Clean-checkout run of ``b208ae4``
+---------------------------------
+
+``RECORD=1 make signoff`` of ``b208ae4`` in a fresh clone with an empty
+build and the lock beside it, on this machine (15 cores), started at
+15:11 and ended ``22 passed, 0 failed`` at 16:45 (1 h 34 min). The base's
+own sign-off of the top ran after it, in ``build/base`` (``--record``).
+
+================================== ==============================================================
+item                               result
+================================== ==============================================================
+slice sign-off (changed bench)     SIGNOFF PASS, 28 checks: setup +6.2 ps, hold +5.6 ps, 36.4 mW,
+                                   clock slew 33.7 ps, 3,539.6 um2 of cells (as in the resumed
+                                   run)
+base top, its own sign-off         BASE_TOP_RESULT
+the change                         89 patch cells on spares, 176 nets touched; its detailed route
+                                   stopped once on DRT-1231 at ``u_core_registers.miss_event/SI``
+                                   (a net it did not touch), and the retry in the same session
+                                   routed 29,777 other nets again; 1,029 s
+final top (``elbe_mtt_eco``)       SIGNOFF PASS, 31 checks, ``frozen``, ``equiv`` and ``rtl``
+                                   among them: setup +2.4 ps at SS (``u_pool.g_ram[0]`` fields to
+                                   ``g_port[2]``'s ``found_frame[9]``), hold +8.4 ps at FF, 181.5
+                                   mW, clock slew 47.2 ps, port skew 48.0 ps at SS, 7,999.0 um2
+                                   of cells; sign-off's count of rerouted nets 27,891
+floorplan checks                   pass at both levels; top spares 84 clusters (9 with a ring
+                                   flop), 1.44% of the cell area, every logic cell within 15.9 um,
+                                   86 gates in use; slice 34, 1.28%, within 21.6 um
+static IR                          pass: VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% =
+                                   2.430%
+scan shift                         pass: slice 4 chains (4,414 flops); top 20 chains, 28,415 flops
+                                   on ``clk`` and 273 on ``ring_clk``
+flat timing                        pass in both modes at every corner: setup +2.4 ps at SS, hold
+                                   +5.6 ps at FF
+================================== ==============================================================
+
+The slice and its figures repeat the resumed run's. The top does not:
+from a byte-equal ``3_place.odb`` the tree stage wrote a different
+``4_1_tree.odb`` (the tree stage's known lack of repetition), and on that
+base the change's detailed route met ``DRT-1231``, which the resumed run
+had not. The database that the stopped attempt left held no wire at all
+(47,982 routed nets before, none after, read on a copy of this stage), so
+the retry in the same session routed every net again, and the final
+top's setup fell from the base's to +2.4 ps. The change stage now retries
+from a copy of its database written before the first attempt, in a
+session of its own (next section).
+
+``doc/images/elbe_mtt_change_b208ae4_clean.png`` is this run's final top
+(``build/elbe_mtt_eco/6_final.png``). ``runs/signoff.csv`` keeps the
+resumed run's figures.
+
+The change's retry after DRT-1231
+---------------------------------
+
+A trial of the change stage on a copy of the clean-checkout run's
+``start.odb`` (the same base, the same thread counts, run by hand with the
+stage's own command line in a scratch checkout) repeated the stop: the
+first detailed route stopped on DRT-1231 at
+``u_core_registers.miss_event/SI`` in its second optimisation iteration
+(590 violations after the first pass, 12 after the second). The database
+that the stopped route left, written out and read again, held 48,105
+signal nets with guides and none with a wire; ``start.odb`` had 47,982
+routed nets. A retry from that database, in the same session or in a new
+one, must route every net again, and a trial of the latter began its
+first pass with 12,629 violations, so it was stopped.
+
+The stage now writes its database before the first attempt
+(``eco_change_unrouted.odb``) and, after a stop, starts each further
+attempt from it in a session of its own (``flow/route_fresh.tcl``), with
+the nets of every pin that stopped an attempt released. The trial of that
+code on the same ``start.odb``, 826 s in all::
+
+    detailed route attempt 2, in a session of its own from build/elbe_mtt_eco/eco_change_unrouted.odb: exit 0
+    detailed route attempt 2, after DRT-1231 at u_core_registers.miss_event/SI: the nets of
+      u_core_registers.miss_event routed again: clknet_leaf_156_clk_regs_port_20, _10747_, net6011, net1434, _00299_
+    89 patch cells on spares, 176 nets touched, detailed route in 2 attempts, the later ones in
+      sessions of their own, 7 other nets routed again: _00299_ _09818_ _10747_
+      clknet_leaf_156_clk_regs_port_20 net1434 net6011 net7502
+
+Attempt 2 went from 600 violations after its first pass to 11, 1 and 0.
+Five of the seven other nets are the released flop's own; against 29,777
+in the run. The base's own ECO rounds (``flow/eco.tcl`` at the base's
+commit) keep the retry in the same session.
+
 Release run of ``b208ae4``
 --------------------------
 
