@@ -159,13 +159,16 @@ the nets of every pin that stopped an attempt released. The trial of that
 code on the same ``start.odb``, 826 s in all::
 
     detailed route attempt 2, in a session of its own from build/elbe_mtt_eco/eco_change_unrouted.odb: exit 0
-    detailed route attempt 2, after DRT-1231 at u_core_registers.miss_event/SI: the nets of
+    detailed route attempt 2: DRT-1231 at u_core_registers.miss_event/SI; the nets of
       u_core_registers.miss_event routed again: clknet_leaf_156_clk_regs_port_20, _10747_, net6011, net1434, _00299_
     89 patch cells on spares, 176 nets touched, detailed route in 2 attempts, the later ones in
       sessions of their own, 7 other nets routed again: _00299_ _09818_ _10747_
       clknet_leaf_156_clk_regs_port_20 net1434 net6011 net7502
 
 Attempt 2 went from 600 violations after its first pass to 11, 1 and 0.
+The second line names the pin of attempt 1; its wording now says so
+("attempt 2, after DRT-1231 at ..."), a change to the message alone made
+after the trial.
 Five of the seven other nets are the released flop's own; against 29,777
 in the run. The base's own ECO rounds (``flow/eco.tcl`` at the base's
 commit) keep the retry in the same session.
