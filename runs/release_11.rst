@@ -93,7 +93,8 @@ Clean-checkout run of ``b208ae4``
 ``RECORD=1 make signoff`` of ``b208ae4`` in a fresh clone with an empty
 build and the lock beside it, on this machine (15 cores), started at
 15:11 and ended ``22 passed, 0 failed`` at 16:45 (1 h 34 min). The base's
-own sign-off of the top ran after it, in ``build/base`` (``--record``).
+own sign-off of both levels ran after it, in ``build/base``
+(``--record``).
 
 ================================== ==============================================================
 item                               result
@@ -101,7 +102,10 @@ item                               result
 slice sign-off (changed bench)     SIGNOFF PASS, 28 checks: setup +6.2 ps, hold +5.6 ps, 36.4 mW,
                                    clock slew 33.7 ps, 3,539.6 um2 of cells (as in the resumed
                                    run)
-base top, its own sign-off         BASE_TOP_RESULT
+slice, the base's own sign-off     SIGNOFF PASS, 28 checks
+base top, its own sign-off         SIGNOFF PASS, 30 checks: setup +6.4 ps, hold +10.0 ps, 181.5
+                                   mW, clock slew 47.1 ps, 7,999.0 um2 of cells (a first attempt
+                                   without the slice's own run beside it failed ``levels`` alone)
 the change                         89 patch cells on spares, 176 nets touched; its detailed route
                                    stopped once on DRT-1231 at ``u_core_registers.miss_event/SI``
                                    (a net it did not touch), and the retry in the same session
