@@ -177,6 +177,34 @@ Five of the seven other nets are the released flop's own; against 29,777
 in the run. The base's own ECO rounds (``flow/eco.tcl`` at the base's
 commit) keep the retry in the same session.
 
+Run of ``8949373`` on the DRT-1231 base
+---------------------------------------
+
+``RECORD=1 make signoff`` of ``8949373`` (the new retry; base ``377f70e``
+as before) resumed in the build of the clean-checkout run of ``b208ae4``,
+so that the change ran again on the base on which it had met DRT-1231.
+The base's stages were reused, the change and everything after it rebuilt
+(18:24 to 19:15, with the clean-checkout run of ``10258a9`` beside it).
+It ended ``22 passed, 0 failed``.
+
+================================== ==============================================================
+item                               result
+================================== ==============================================================
+the change                         as in the trial: DRT-1231 at ``u_core_registers.miss_event/SI``
+                                   in attempt 1, attempt 2 in a session of its own routed, 7 other
+                                   nets routed again; 1,164 s
+final top (``elbe_mtt_eco``)       SIGNOFF PASS, 31 checks: setup +5.7 ps at SS (the same path as
+                                   before, +2.4 ps after the same-session retry), hold +9.9 ps at
+                                   FF, 181.5 mW, clock slew 47.2 ps, port skew 47.9 ps at SS;
+                                   sign-off's count of rerouted nets 183 (27,891 before)
+slice sign-off                     SIGNOFF PASS, 28 checks, as before
+project checks                     all pass: floorplan and spares as before, IR 2.525% / 2.430%,
+                                   scan 20 chains (28,415 + 273 flops), flat timing setup +5.7 ps
+                                   at SS and hold +5.6 ps at FF
+================================== ==============================================================
+
+``doc/images/elbe_mtt_change_8949373_retry.png`` is this run's final top.
+
 Release run of ``b208ae4``
 --------------------------
 
