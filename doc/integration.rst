@@ -18,11 +18,11 @@ test and time the block.
 Changes in release 1.1
 ----------------------
 
-Release 1.1 is commit ``b208ae4``. It keeps the outline, the pins, the
+Release 1.1 is commit ``10258a9``. It keeps the outline, the pins, the
 ports and the M8 and M9 bump straps of release 1.0. Its views come from
-the build of its release run (``RECORD=1 make signoff``, which ended
-``22 passed, 0 failed``), and the figures in these notes are that run's
-unless they name release 1.0. For the chip it changes four things.
+the build of its release run (``RECORD=1 make signoff`` from a clean
+checkout, which ended ``22 passed, 0 failed``), and the figures in these
+notes are that run's unless they name release 1.0. For the chip it changes four things.
 
 - Register map. ``STATUS`` gains bit 2, ``pool_exhausted``, which is
   sticky, set when a slice's pool reply refuses an append for want of a
@@ -46,7 +46,7 @@ unless they name release 1.0. For the chip it changes four things.
   release 1.0).
 - Views. The final top is the database of the change, signed off as
   ``elbe_mtt_eco``; its views keep the names ``elbe_mtt.*``. The netlist
-  has 47,131 instances at the top and 22,051 in a slice.
+  has 47,107 instances at the top and 22,051 in a slice.
 
 Placement
 ---------
@@ -216,7 +216,7 @@ inputs of their clock.
 
 There are 20 chains at the top ports. The lengths below come from the scan
 shift simulation (``scripts/scan_shift.py``) on the final netlists of the
-release run of ``b208ae4``, which printed ``SCAN PASS: 20 chains`` with
+release run of ``10258a9``, which printed ``SCAN PASS: 20 chains`` with
 28,415 scan flops on ``clk`` and 273 on ``ring_clk``. Release 1.0's
 lengths (28,195 and 264 flops, run of ``8b9f0e3``) are given beside them.
 "Inverted" means that ``scan_out`` gives the complement of the bits
@@ -282,7 +282,7 @@ peak-workload power is shared between the levels, since their drops add.
 At the workload's power the top has 2.0% (bumps to the slice pins and the
 spine's cells) and the slice 0.4% (its pins to its cells). At 1.25 times
 that is 2.5% and 0.5%. Our static analysis (``scripts/ir_static.py``) on
-the routed databases of the release run of ``b208ae4`` gives the figures
+the routed databases of the release run of ``10258a9`` gives the figures
 below, at 1.25 times the workload's power, with release 1.0's (run of
 ``8b9f0e3``) beside them.
 The Elbe-MTT static IR drop report gives them per level with their power.
@@ -336,29 +336,29 @@ What was run and what was not
   through an SRAM is therefore an estimate at SS and FF.
 - The IR figures rest on the specification's SRAM power estimates at full
   activity, 94 mW of the top's 181.5 mW on the workload and 19 mW of each
-  slice's 36.4 mW (release run of ``b208ae4``). They are estimates.
+  slice's 36.4 mW (release run of ``10258a9``). They are estimates.
 - LVS comes from the sign-off run alone. The flow has no LVS run that
   works with the tools as installed, so there is no second LVS figure.
-- Release 1.1 is signed off in the release run of ``b208ae4``
-  (``RECORD=1 make signoff``, ``22 passed, 0 failed``): ``mtt_slice``
-  passes 28 checks, the base top ``elbe_mtt`` 30 and the final top
-  ``elbe_mtt_eco`` 31, ``frozen``, ``equiv`` and ``rtl`` among them, and
-  the project's floorplan, spare, scan shift, IR and flat timing checks
-  pass. That run was resumed in the build of earlier passes, rebuilding
-  the stages whose inputs had changed; a run from a clean checkout is
-  recorded in the run table when made. The views of the hand-off come
-  from that build: ``make handoff`` collected both levels and read every
-  view back in 146 s (the record "Hand-off views and their read-back").
+- Release 1.1 is signed off in the release run of ``10258a9`` from a
+  clean checkout (``RECORD=1 make signoff``, ``22 passed, 0 failed``):
+  ``mtt_slice`` passes 28 checks and the final top ``elbe_mtt_eco`` 31,
+  ``frozen``, ``equiv`` and ``rtl`` among them, and the project's
+  floorplan, spare, scan shift, IR and flat timing checks pass. The base
+  top ``elbe_mtt``'s own sign-off, which ``make signoff`` does not run,
+  passed 30 checks on the same base commit in the clean-checkout run of
+  ``b208ae4``. The views of the hand-off come from the build of
+  ``10258a9``: ``make handoff`` collected both levels and read every view
+  back in 159 s (the record "Hand-off views and their read-back").
 - Release 1.0 is signed off in the ``make signoff`` run of ``8b9f0e3``
   from a clean checkout: ``mtt_slice`` 28 checks, ``elbe_mtt`` 30.
 - Timing margins. In release 1.1 setup is +6.2 ps in the slice and
-  +5.9 ps at the final top, and hold +5.6 ps in the slice and +9.4 ps at
-  the top. Flat timing across the hierarchy reads +5.9 ps of setup at SS
-  and +5.6 ps of hold at FF (+15.0 ps at SS, +9.1 ps at TT). Release 1.0
+  +6.2 ps at the final top, and hold +5.6 ps in the slice and +9.3 ps at
+  the top. Flat timing across the hierarchy reads +6.2 ps of setup at SS
+  and +5.6 ps of hold at FF (+12.8 ps at SS, +9.1 ps at TT). Release 1.0
   had +1.1 and +3.8 ps of setup and +0.6 and +1.0 ps of hold. A chip that
   puts more load or delay on a port than the budgets in the port tables
   allow will not keep these.
-- The port registers stand within 47.4 ps of the clock's mean arrival
+- The port registers stand within 47.1 ps of the clock's mean arrival
   at SS (``u_miss_queue`` entry 2), against the 58.8 ps that the port
   budgets assume (50.8 ps in release 1.0).
 - Sign-off's own IR analysis of release 1.1, at the workload's power,

@@ -173,3 +173,29 @@ hand-off folder, ``scripts/handoff.py --read-back-only``), it exited 1 with
 ``mtt_slice_TT.spef leaves 6733 drivers without parasitics (_15144_/Y
 ...) and 0 in part``, while the unbroken SS file of the same run read
 as above.
+
+Hand-off of release 1.1 (build of 10258a9)
+------------------------------------------
+
+``make handoff HANDOFF_OUT=<scratch>`` in the clean-checkout release run
+of ``10258a9``, its checkout brought to ``87a0e7b`` (records only since),
+on that run's build: every view of both levels read back, exit 0 in
+159 s (views 78 s, read-back 78 s). The manifests name ``87a0e7b`` with a
+clean tree. The read-back lines equal those of the build of ``b208ae4``
+above, but for the top's netlist, ``47107 instances, 48099 nets, 313
+ports`` (its tree differs). Manifest excerpt:
+
+================== =========== ================
+file               bytes       sha256
+================== =========== ================
+elbe_mtt.gds       111,156,930 e5b11d430565a22a
+elbe_mtt.v         6,792,535   bbe9fa5bea39ed82
+elbe_mtt_SS.spef   93,267,050  3ae5fad77176e83f
+elbe_mtt.lef       53,400      7be74e2890ca66b5
+elbe_mtt_SS.lib    250,420     50dcf611c01a91d4
+mtt_slice.gds      36,019,588  2e2dd03087f79c4a
+mtt_slice.v        2,835,677   78a49bebe213af4b
+mtt_slice_SS.spef  40,871,638  b320bcec84589766
+mtt_slice.lef      68,354      cc3c99bee71c38c4
+mtt_slice_SS.lib   354,880     1297b2ffafe44693
+================== =========== ================

@@ -99,4 +99,15 @@ b208ae4 (base 377f70e)
 top, base 377f70e, same run final (s/o)   +6.5    0       +9.4     0         0     8,001 um2 cells  release_11.rst
 top, change on base         change (s/o)  +5.9    0       +9.4     0         0     8,001 um2 cells  release_11.rst
 377f70e, same run
+slice, clean-checkout run   final (s/o)   +6.2    0       +5.6     0         0     3,540 um2 cells  release_11.rst
+of b208ae4
+top, base 377f70e, same run final (s/o)   +6.4    0       +10.0    0         0     7,999 um2 cells  release_11.rst
+top, change, same run       change (s/o)  +2.4    0       +8.4     0         0     7,999 um2 cells  release_11.rst
+(DRT-1231, same-session
+retry)
+top, change of 8949373 on   change (s/o)  +5.7    0       +9.9     0         0     7,999 um2 cells  release_11.rst
+that base (fresh retry)
+slice, clean-checkout run   final (s/o)   +6.2    0       +5.6     0         0     3,540 um2 cells  release_11.rst
+of 10258a9 (release 1.1)
+top, change, same run       change (s/o)  +6.2    0       +9.3     0         0     7,998 um2 cells  release_11.rst
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

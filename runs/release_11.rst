@@ -87,6 +87,48 @@ The margins of that run are the ECO rounds' own 5 ps (``eco_setup_margin``
 and ``eco_hold_margin``): hold came out at +5.1 ps in the slice and
 +5.5 ps at the top, against +0.6 and +1.0 ps in release 1.0.
 
+Release run of ``10258a9`` (clean checkout)
+-------------------------------------------
+
+``RECORD=1 make signoff`` of ``10258a9`` (base ``377f70e``, the change's
+retry from its pre-route database) in a fresh clone with an empty build
+and the lock beside it, started at 17:32 and ended ``22 passed, 0
+failed`` at 19:18 (1 h 46 min, with the base's own sign-off of the clean
+run of ``b208ae4`` and the run of ``8949373`` beside it for most of that
+time). ``runs/signoff.csv`` holds the figures that this run recorded.
+
+================================== ==============================================================
+item                               result
+================================== ==============================================================
+slice sign-off (changed bench)     SIGNOFF PASS, 28 checks: setup +6.2 ps, hold +5.6 ps, 36.4 mW,
+                                   clock slew 33.7 ps, 3,539.6 um2 of cells
+the change                         89 patch cells on spares, 176 nets touched, one detailed route
+                                   attempt (no DRT-1231), 0 other nets routed again; 561 s
+final top (``elbe_mtt_eco``)       SIGNOFF PASS, 31 checks, ``frozen``, ``equiv`` and ``rtl``
+                                   among them: setup +6.2 ps at SS (``u_pool.g_ram[0]`` fields to
+                                   ``g_port[2]``'s ``found_frame[9]``), hold +9.3 ps, 181.5 mW,
+                                   clock slew 47.2 ps, port skew 47.1 ps at SS, 7,998.1 um2 of
+                                   cells; sign-off's count of rerouted nets 177
+floorplan checks                   pass at both levels; top spares 84 clusters (9 with a ring
+                                   flop), 1.44% of the cell area, every logic cell within 15.9 um,
+                                   86 gates in use; slice 34, 1.28%, within 21.6 um
+static IR                          pass: VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% =
+                                   2.430%
+scan shift                         pass: slice 4 chains (4,414 flops); top 20 chains, 28,415 flops
+                                   on ``clk`` and 273 on ``ring_clk``
+flat timing                        pass in both modes at every corner: setup +6.2 ps at SS, hold
+                                   +5.6 ps at FF (+12.8 ps SS, +9.1 ps TT)
+hand-off                           ``make handoff`` read every view of both levels back, 159 s
+                                   (``runs/handoff_views.rst``)
+================================== ==============================================================
+
+The slice repeats the other runs' figures exactly. The top's tree stage
+wrote a third different ``4_1_tree.odb`` from the same ``3_place.odb``;
+on this base the change met no DRT-1231, so the new retry did not act
+here (it acted in the run of ``8949373`` below). The top's far-leaf rule
+inserted no buffer (``far leaf sinks: 0 buffers``); the slice's inserted
+4. ``doc/images/elbe_mtt_change_10258a9.png`` is this run's final top.
+
 Clean-checkout run of ``b208ae4``
 ---------------------------------
 

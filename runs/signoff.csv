@@ -16,19 +16,19 @@ elbe_mtt,timed_endpoints,46874
 elbe_mtt,wire_length_um,488496
 elbe_mtt_eco,bench_hit_latency_cycles,10
 elbe_mtt_eco,bench_lookups_per_cycle,1
-elbe_mtt_eco,cell_area_um2,8000.75
+elbe_mtt_eco,cell_area_um2,7998.09
 elbe_mtt_eco,core_area_um2,88288.3
 elbe_mtt_eco,die_area_um2,89605.8
 elbe_mtt_eco,excepted_endpoints,774
 elbe_mtt_eco,exceptions,17
-elbe_mtt_eco,hold_slack_ns,0.009375
+elbe_mtt_eco,hold_slack_ns,0.009342
 elbe_mtt_eco,max_delays_ns,6.176
 elbe_mtt_eco,period_ns,1.176
 elbe_mtt_eco,power_mw,181.499
-elbe_mtt_eco,setup_slack_ns,0.005909
+elbe_mtt_eco,setup_slack_ns,0.006181
 elbe_mtt_eco,synth_cells,39794
 elbe_mtt_eco,timed_endpoints,47067
-elbe_mtt_eco,wire_length_um,492513
+elbe_mtt_eco,wire_length_um,492521
 mtt_slice,bench_hit_latency_cycles,10
 mtt_slice,bench_lookups_per_cycle,1
 mtt_slice,cell_area_um2,3539.62

@@ -18,44 +18,55 @@ the ROB banks between them, its routing reaching out through the channels
 between the slices.
 
 **Status.** Release 1.0, commit `8b9f0e3`, is signed off at both levels
-(below). Release 1.1 is commit `b208ae4` on main (base `377f70e`, named
-in `flow/eco/base_commit`): its release run, `RECORD=1 make signoff`,
-ended `22 passed, 0 failed` (`runs/release_11.rst`, section "Release run
-of `b208ae4`"). It adds spare cells to both levels and one functional
-change made on metal alone, `STATUS[2]` `pool_exhausted`:
+(below). Release 1.1 is commit `10258a9` on main (base `377f70e`, named
+in `flow/eco/base_commit`). It adds spare cells to both levels and one
+functional change made on metal alone, `STATUS[2]` `pool_exhausted`. Its
+`RECORD=1 make signoff` from a clean checkout, with an empty build and
+the lock beside it, ended `22 passed, 0 failed` in 1 h 46 min
+(`runs/release_11.rst`, section "Release run of `10258a9`"):
 
 - `mtt_slice`: `SIGNOFF PASS`, 28 checks (setup +6.2 ps, hold +5.6 ps).
-- The base top `elbe_mtt`, its own sign-off: `SIGNOFF PASS`, 30 checks
-  (setup +6.5 ps, hold +9.4 ps).
-- The change: 89 patch cells on spares, 176 nets touched, 2 untouched
-  nets routed again.
+- The change: 89 patch cells on spares, 176 nets touched, one detailed
+  route, no untouched net routed again.
 - The final top `elbe_mtt_eco`: `SIGNOFF PASS`, 31 checks, `frozen`,
-  `equiv` and `rtl` among them (setup +5.9 ps, hold +9.4 ps).
-- The project's checks all pass: floorplan at both levels, static IR,
-  scan shift (20 chains at the top) and flat timing (+5.9 ps setup, +5.6
-  ps hold).
-- That run was resumed in the build of two earlier passes (at `04ab073`
-  and `de96de0`), so only the stages whose inputs changed were built
-  again; a clean-checkout run of `b208ae4` has not been made (open
-  items).
+  `equiv` and `rtl` among them (setup +6.2 ps, hold +9.3 ps).
+- The project's checks all pass: floorplan and spares at both levels,
+  static IR, scan shift (20 chains at the top) and flat timing (+6.2 ps
+  setup, +5.6 ps hold).
 - `make handoff` on that build read every view of both levels back in
-  146 s, once the read-back counted the spare gates' open outputs as
-  unloaded (`ffbe1ac`, `runs/handoff_views.rst`, section "Hand-off of
-  release 1.1").
+  159 s (`runs/handoff_views.rst`).
+- The base top's own sign-off (`signoff run signoff/elbe_mtt.toml` in
+  `build/base`) is not part of `make signoff`. It passed (30 checks) in
+  the clean-checkout run of `b208ae4`, whose base is the same commit
+  (setup +6.4 ps, hold +10.0 ps), and in the resumed release run of
+  `b208ae4` (+6.5 ps, +9.4 ps).
+
+`10258a9` differs from the earlier release candidate `b208ae4` in the
+change stage's retry after `DRT-1231` and the hand-off's read-back; the
+rest is records and documents. A clean-checkout run of `b208ae4`
+also ended `22 passed, 0 failed`, but its change met `DRT-1231`, and the
+old retry, in the same session, routed 29,777 untouched nets again (the
+stopped route leaves no wire in the database), which took the final top's
+setup to +2.4 ps. The new retry starts from the database written before
+the first attempt, in a session of its own: on that same base it routed
+7 other nets, and the final top signed off at +5.7 ps (run of
+`8949373`, same build inputs as `10258a9`).
 
 ## Targets and results
 
 Figures are worst over modes and corners on extracted parasitics unless
 a row says otherwise. The first table gives release 1.1's, from its
-release run of `b208ae4` (base `377f70e`, `runs/release_11.rst`); the
-second gives release 1.0's, from the run of `8b9f0e3`
-(`runs/top_eco_closure.rst`).
+release run of `10258a9` from a clean checkout, with the base top's own
+sign-off from the clean-checkout run of `b208ae4` (the same base,
+`377f70e`; `runs/release_11.rst`); the second gives release 1.0's, from
+the run of `8b9f0e3` (`runs/top_eco_closure.rst`).
 
 | target | limit | 1.1 base (`377f70e`) | 1.1 final top (`elbe_mtt_eco`) |
 |---|---|---|---|
-| core clock at SS | 1.176 ns | slice +6.2 ps, top +6.5 ps | +5.9 ps; flat +5.9 ps |
-| hold | no violation at any corner | slice +5.6 ps, top +9.4 ps | +9.4 ps; flat +5.6 ps at FF |
-| clock slew at typical | 60 ps | slice 33.7 ps, top 47.0 ps | 47.2 ps |
+| core clock at SS | 1.176 ns | slice +6.2 ps, top +6.4 ps | +6.2 ps; flat +6.2 ps |
+| hold | no violation at any corner | slice +5.6 ps, top +10.0 ps | +9.3 ps; flat +5.6 ps at FF |
+| clock slew at typical | 60 ps | slice 33.7 ps, top 47.1 ps | 47.2 ps |
+| port skew at the port registers | 58.8 ps | slice 38.4 ps | 47.1 ps at SS |
 | spare cells | 1 to 2% of cell area | slice 34 clusters, 1.28%, every logic cell within 21.6 um; top 84 clusters (9 with a ring flop), 1.44%, within 15.9 um | 86 of the top's spare gates in use, 89 cells of the patch |
 | static IR drop at 1.25 times workload power | 3% per rail | sign-off's `ir` passes at both levels | VDD 2.305% + 0.220% = 2.525%, VSS 2.214% + 0.216% = 2.430% |
 | power | | slice 36.4 mW, top 181.5 mW | 181.5 mW |
@@ -177,7 +188,7 @@ netlist, SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, the SDC of
 each mode) with a manifest of sizes, checksums and the commit, and reads
 each view back with the tool that takes it; it fails on a view that does
 not read. On the signed-off build of `8b9f0e3` every view of both levels
-read back in 138 s, and on that of `b208ae4` (release 1.1) in 146 s; on
+read back in 138 s, and on that of `10258a9` (release 1.1) in 159 s; on
 the build of `94f3bda`, truncated, empty and missing copies made it fail
 (`runs/handoff_views.rst`).
 
@@ -191,19 +202,23 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.1, in the order that unblocks most:
 
-- A `RECORD=1 make signoff` of `b208ae4` from a clean checkout. The
-  release run that signed it off was resumed in an earlier pass's build.
-- The top's far-leaf reach (80 um) did not act in the signed-off run: its
-  tree had no leaf sink that far out. The 125 um ring-clock leaf that
-  broke the clock slew limit in the run of `04ab073` is not known to be
-  prevented by anything else.
-- The change's detailed route, when it stops on `DRT-1231`, retries in
-  the same session and then routes nearly every net again (29,097 in the
-  run of `817343e`, 26,678 with changed geometry). The signed-off run
-  met no `DRT-1231`. A retry in a fresh session and the held-net route
-  have not been tried.
+- The top's tree stage does not repeat: three runs from the same
+  `3_place.odb` wrote three different `4_1_tree.odb` files, and the
+  change met `DRT-1231` on one of the three bases. Its final timing
+  varies with it (setup +5.7 to +6.2 ps at the final top).
+- The top's far-leaf reach (80 um) did not act in any run of the release
+  base: its trees had no leaf sink that far out. The 125 um ring-clock
+  leaf that broke the clock slew limit in the run of `04ab073` is not
+  known to be prevented by anything else.
+- The base's own ECO rounds (`flow/eco.tcl` at the base's commit) still
+  retry after `DRT-1231` in the same session, which routes every net
+  again; only the change stage retries from its pre-route database.
 - The change stage does not itself check the clock arrival of the spare
   flops that it picks.
+- `make signoff` does not run the base top's own sign-off; it was run by
+  hand beside the release runs (`runs/release_11.rst`).
+- In `build/base`, make prints `cat: flow/eco/base_commit: No such file
+  or directory` (the base's commit has no such file); it stops nothing.
 
 Release 1.0's items, still open:
 
@@ -251,8 +266,9 @@ lock in beside the checkout, `RECORD=1 make signoff`, then `make handoff`
 with `HANDOFF_OUT` set to a folder outside `build/` (the guard of that
 commit refuses its own default).
 
-Release 1.1 is commit `b208ae4` (base `377f70e`), signed off in the
-resumed release run of `runs/release_11.rst`. It holds:
+Release 1.1 is commit `10258a9` (base `377f70e`), signed off in its
+`RECORD=1 make signoff` from a clean checkout (`runs/release_11.rst`,
+section "Release run of `10258a9`"). It holds:
 
 - Spare cells at both levels, placed after global placement, tied off and
   held `dont_touch`, their scan flops stitched into their domain's chains
@@ -271,14 +287,15 @@ resumed release run of `runs/release_11.rst`. It holds:
   (`runs/top_broadcast_slew.rst`).
 - `STATUS[2]` `pool_exhausted`, the functional change after freeze,
   made on the base's routed top with its spare cells
-  (`flow/eco_change.py`, `flow/eco/`).
+  (`flow/eco_change.py`, `flow/eco/`). After a `DRT-1231` stop its
+  detailed route retries from the database written before the first
+  attempt, in a session of its own (`flow/route_fresh.tcl`).
 
 `make handoff` on the release run's build reads back every view of both
-levels, with `scripts/handoff_netlist.tcl` of `ffbe1ac` (the read-back of
-`b208ae4` takes the spare gates' open outputs for unannotated nets and
-fails; the build reads no file that this commit changes). The
-integration notes give the register map, spares, chain lengths and
-views of 1.1.
+levels in 159 s. (The read-back of the earlier candidate `b208ae4` took
+the spare gates' open outputs for unannotated nets and failed; `ffbe1ac`
+fixed it.) The integration notes give the register map, spares, chain
+lengths and views of 1.1.
 
 To rebuild the base alone: `git checkout` the commit in
 `flow/eco/base_commit`, copy the lock in, `RECORD=1 make signoff`. To
