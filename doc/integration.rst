@@ -345,8 +345,7 @@ What was run and what was not
   ``frozen``, ``equiv`` and ``rtl`` among them, and the project's
   floorplan, spare, scan shift, IR and flat timing checks pass. The base
   top ``elbe_mtt``'s own sign-off, which ``make signoff`` does not run,
-  passed 30 checks on the same base commit in the clean-checkout run of
-  ``b208ae4``. The views of the hand-off come from the build of
+  passed 30 checks, run by hand on that build. The views of the hand-off come from the build of
   ``10258a9``: ``make handoff`` collected both levels and read every view
   back in 159 s (the record "Hand-off views and their read-back").
 - Release 1.0 is signed off in the ``make signoff`` run of ``8b9f0e3``

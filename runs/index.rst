@@ -109,5 +109,6 @@ top, change of 8949373 on   change (s/o)  +5.7    0       +9.9     0         0  
 that base (fresh retry)
 slice, clean-checkout run   final (s/o)   +6.2    0       +5.6     0         0     3,540 um2 cells  release_11.rst
 of 10258a9 (release 1.1)
+top, base 377f70e, same run final (s/o)   +6.6    0       +9.4     0         0     7,998 um2 cells  release_11.rst
 top, change, same run       change (s/o)  +6.2    0       +9.3     0         0     7,998 um2 cells  release_11.rst
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

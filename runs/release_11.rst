@@ -120,6 +120,8 @@ flat timing                        pass in both modes at every corner: setup +6.
                                    +5.6 ps at FF (+12.8 ps SS, +9.1 ps TT)
 hand-off                           ``make handoff`` read every view of both levels back, 159 s
                                    (``runs/handoff_views.rst``)
+the base's own sign-off, run by    slice SIGNOFF PASS, 28 checks; base top SIGNOFF PASS, 30 checks:
+hand in ``build/base`` after it    setup +6.6 ps, hold +9.4 ps, 181.5 mW
 ================================== ==============================================================
 
 The slice repeats the other runs' figures exactly. The top's tree stage

@@ -35,11 +35,12 @@ the lock beside it, ended `22 passed, 0 failed` in 1 h 46 min
   setup, +5.6 ps hold).
 - `make handoff` on that build read every view of both levels back in
   159 s (`runs/handoff_views.rst`).
-- The base top's own sign-off (`signoff run signoff/elbe_mtt.toml` in
-  `build/base`) is not part of `make signoff`. It passed (30 checks) in
-  the clean-checkout run of `b208ae4`, whose base is the same commit
-  (setup +6.4 ps, hold +10.0 ps), and in the resumed release run of
-  `b208ae4` (+6.5 ps, +9.4 ps).
+- The base's own sign-off (`signoff run` of `signoff/mtt_slice.toml` and
+  `signoff/elbe_mtt.toml` in `build/base`) is not part of `make
+  signoff`. Run by hand on that build afterwards, it passed at both
+  levels: the slice with 28 checks, the base top with 30 (setup +6.6 ps,
+  hold +9.4 ps). It passed on the same base commit in both runs of
+  `b208ae4` too.
 
 `10258a9` differs from the earlier release candidate `b208ae4` in the
 change stage's retry after `DRT-1231` and the hand-off's read-back; the
@@ -57,14 +58,14 @@ the first attempt, in a session of its own: on that same base it routed
 Figures are worst over modes and corners on extracted parasitics unless
 a row says otherwise. The first table gives release 1.1's, from its
 release run of `10258a9` from a clean checkout, with the base top's own
-sign-off from the clean-checkout run of `b208ae4` (the same base,
-`377f70e`; `runs/release_11.rst`); the second gives release 1.0's, from
+sign-off run by hand on that build (`runs/release_11.rst`); the second
+gives release 1.0's, from
 the run of `8b9f0e3` (`runs/top_eco_closure.rst`).
 
 | target | limit | 1.1 base (`377f70e`) | 1.1 final top (`elbe_mtt_eco`) |
 |---|---|---|---|
-| core clock at SS | 1.176 ns | slice +6.2 ps, top +6.4 ps | +6.2 ps; flat +6.2 ps |
-| hold | no violation at any corner | slice +5.6 ps, top +10.0 ps | +9.3 ps; flat +5.6 ps at FF |
+| core clock at SS | 1.176 ns | slice +6.2 ps, top +6.6 ps | +6.2 ps; flat +6.2 ps |
+| hold | no violation at any corner | slice +5.6 ps, top +9.4 ps | +9.3 ps; flat +5.6 ps at FF |
 | clock slew at typical | 60 ps | slice 33.7 ps, top 47.1 ps | 47.2 ps |
 | port skew at the port registers | 58.8 ps | slice 38.4 ps | 47.1 ps at SS |
 | spare cells | 1 to 2% of cell area | slice 34 clusters, 1.28%, every logic cell within 21.6 um; top 84 clusters (9 with a ring flop), 1.44%, within 15.9 um | 86 of the top's spare gates in use, 89 cells of the patch |
