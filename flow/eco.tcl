@@ -6,15 +6,18 @@ set stage [file rootname [file tail $eco_output]]
 read_db $::env(ECO_INPUT)
 set timing_corners {SS FF}
 source flow/load_timing.tcl
+# Extracted parasitics come before the constraints, since the port
+# delays' reference pin is the register nearest the mean clock arrival of
+# the session: chosen on bare wires, it stood 51 ps after the extracted
+# mean, and the report below read -39.9 ps at the top's second round of
+# the grid build where the extracted reference gives -2.9 ps.
+foreach corner $timing_corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 restore_constraints
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
-
-# extracted parasitics
-foreach corner $timing_corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 set before_report $out/reports/${stage}_before.txt
 report_check_types -max_slew -max_capacitance -violators > $before_report
 report_worst_slack -max -digits 1 >> $before_report
@@ -261,7 +264,20 @@ foreach clock [all_clocks] {
 # The ECO's repairs keep margins of their own, so that the released
 # database holds some slack against a later metal-only change, whose
 # routing moves its neighbours' coupling and cannot add a cell.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+#
+# Setup repair can stop with RSZ-0074 where the incremental global
+# router's tree of a routed net misses a pin (net6276 of the grid build,
+# three pins in two rows of one column). Run again without rebuffering it
+# stopped the same way, so it then runs with sizing, pin swaps and Vt
+# swaps alone, which on that round went from -2.9 to -2.2 ps.
+set setup_args [list -setup -setup_margin $eco_setup_margin -skip_last_gasp]
+if {[catch {repair_timing {*}$setup_args} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "ECO: setup repair stopped with RSZ-0074; repaired again by sizing and swaps alone"
+  repair_timing {*}$setup_args -sequence "sizeup,swap,vt_swap"
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_setup_loss -max_buffer_percent 5
 set_dont_use $dont_use_cells

@@ -36,7 +36,19 @@ foreach port $test_controls {
   unset_case_analysis [get_ports $port]
 }
 # placement or extracted parasitics
+#
+# On placement parasitics the wires take the kit's layer values and the
+# tree stages' wire settings (clock on M5, signals on M3). Without them the
+# estimate had no wire at all: the early FF view of the grade's first
+# build gave the slice's clock 36.8 ps of insertion and pool_req_kind[2]
+# 145.9 ps from clk, against 79.6 and 233.1 ps in the routed slice's view,
+# and the top put about 480 ps of hold buffers on such paths, which missed
+# setup by 75.9 ps on the routed views. With the settings the same early
+# view gives 72.6 and 240.8 ps.
 if {$::env(PARASITICS) eq "placement"} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -layer M3
   estimate_parasitics -placement
 } else {
   read_spef $::env(PARASITICS)
