@@ -40,4 +40,22 @@ for index in "${!names[@]}"; do
   tally "${names[$index]}" "$status"
 done
 
+# The slice's placed pins against release 1.1's, and the same check on
+# that database with one pin moved 0.216 um east, which must fail.
+odbpy=(openroad -no_init -no_splash -threads 4 -python -exit)
+slice_db=build/mtt_slice/2_floorplan.odb
+"${odbpy[@]}" scripts/check_pins.py compare $slice_db flow/pins/mtt_slice_11.txt > build/ci/pins.log 2>&1
+status=$?
+cat build/ci/pins.log
+tally pins $status
+"${odbpy[@]}" scripts/check_pins.py compare $slice_db flow/pins/mtt_slice_11.txt \
+  --move-pin "pool_req_kind[2]" 0.216 > build/ci/pins-moved.log 2>&1
+status=$?
+cat build/ci/pins-moved.log
+if [ "$status" -eq 1 ] && grep -q "^FAIL pins: 1 differences" build/ci/pins-moved.log; then
+  tally pins-moved 0
+else
+  tally pins-moved 1
+fi
+
 tally_end

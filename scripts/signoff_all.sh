@@ -119,6 +119,10 @@ done
 odbpy=(openroad -no_init -no_splash -threads 8 -python -exit)
 run check-slice env LEVEL=mtt_slice PYTHONPATH=flow "${odbpy[@]}" scripts/check_floorplan.py build/mtt_slice/6_final.odb
 run check-top env LEVEL=elbe_mtt PYTHONPATH=flow "${odbpy[@]}" scripts/check_floorplan.py $top_out/6_final.odb
+# placed pins, die and bump map as in release 1.1
+run pins-slice "${odbpy[@]}" scripts/check_pins.py compare build/mtt_slice/6_final.odb flow/pins/mtt_slice_11.txt
+run pins-top "${odbpy[@]}" scripts/check_pins.py compare $top_out/6_final.odb flow/pins/elbe_mtt_11.txt \
+  --bumps flow/bumps/elbe_mtt.bumps
 run ir-slice env LEVEL=mtt_slice PYTHONPATH=flow "${odbpy[@]}" scripts/ir_static.py build/mtt_slice/6_final.odb \
   build/signoff/mtt_slice_950/power/instances.tsv
 run ir-top env LEVEL=elbe_mtt PYTHONPATH=flow "${odbpy[@]}" scripts/ir_static.py $top_out/6_final.odb \
