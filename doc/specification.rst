@@ -822,16 +822,22 @@ checkerboard and 16 um pads. The map is generated into
 ``flow/bumps/elbe_mtt.bumps``. Under each bump column run a VSS group
 (west) and a VDD group (east) of five 2 um M9 straps every 4.5 um, because
 a single wide strap breaks the kit's M9 width rule. M8 straps 2 um wide
-every 8 um cross them. M7 straps of 0.544 um every 5.4 um land on the
-slices' M6 supply pins. In the spine, M5 and M6 straps with M1 and M2
-rails feed the cells. Each bump feeds the straps of its group that lie
-under its pad.
+every 8 um cross them. Over each slice the top's grid has M7 straps of
+its own, a VDD and a VSS strap of 0.544 um every 2.7 um, with vias down
+to the slice's M6 supply pins and up to M8 at each crossing; in the
+spine and the channels the M7 straps stand every 5.4 um. (Release 1.1
+had M7 every 5.4 um over the slices too; at the 950 MHz grade most of the
+top's drop lay in the slices' M6 pins between straps.) In the spine, M5
+and M6 straps with M1 and M2 rails feed the cells. Each bump feeds the
+straps of its group that lie under its pad.
 
 The limit is 3% per rail at 1.25 times the peak-workload power. Static
 drop is linear in current, so at the workload's power the allowance is
-2.4%. We share it as 2.0% for the top (bumps to slice pins) and 0.4% for
-the slice (its pins to its cells), which is 2.5% and 0.5% at 1.25 times
-the power. SRAM power is taken at full activity from the per-macro
+2.4%. At 850 MHz we share it as 2.0% for the top (bumps to slice pins)
+and 0.4% for the slice (its pins to its cells), which is 2.5% and 0.5% at
+1.25 times the power. The 950 MHz grade shares it as 2.1% for the top and
+0.3% for the slice, at the grade's own power (the 850 MHz figures scaled
+with the clock, SRAMs at 1.118 times the figures below). SRAM power is taken at full activity from the per-macro
 figures of the requirements (4, 7, 2 and 1.5 mW, 94 mW in all). A drop
 figure that includes it is therefore an estimate. The sustained workload
 keeps a bank busy about a third of the cycles (lookups a quarter, inserts

@@ -259,3 +259,52 @@ signed off at the grade until a run with ``--record`` is committed. Setup is +12
 hold +5.3 ps, port skew 40.2 ps (limit 52.6), clock slew 44.7 ps, power
 40.6 mW of which 0.80 mW leakage. The flow that built it had the ECO's
 RSZ-0074 retry, which the slice's rounds never reached.
+
+Causes found on the builds' databases (commit ``7508fdc``)
+----------------------------------------------------------
+
+Scratch sessions of OpenROAD (4 threads) read the databases of the two
+builds above with their extraction, and found three causes. The scripts
+of these sessions were copies of the flow's with reports added, outside
+the repository.
+
+*Early views without wire.* ``flow/timing_model.tcl`` estimated the
+placement parasitics of the slice's early views without any wire
+resistance or capacitance, because unlike the stages it never read the
+kit's layer values or the wire settings. The slice's views of the first
+build at FF:
+
+=============================== ============ ============ ==============
+FF view of the first build      early view   routed view  early, wires in
+=============================== ============ ============ ==============
+``clk`` insertion (min)         36.8 ps      79.6 ps      72.6 ps
+``clk`` to ``pool_req_kind[2]`` 145.9 ps     233.1 ps     240.8 ps
+=============================== ============ ============ ==============
+
+The "wires in" column is the same 4_cts database with the kit's layer
+values and the tree stages' settings (clock on M5, signals on M3), which
+the views now use. The top's tree and its hold repairs worked on the
+first column, so the slice outputs seemed about 90 ps early at FF and got
+the hold buffers of the path above. With the extracted top of the first
+build and the routed slice views, the path reads -75.9 ps, the top's
+worst.
+
+*The ECO's first report.* The port delays count from the register
+nearest the mean clock arrival, which the constraints pick when they are
+read. ``flow/eco.tcl`` read them before the extracted parasitics, so that
+register was chosen on bare wires. On the grid build's first ECO
+database with its extraction, the report at the round's start read
+-39.9 ps at ``u_miss_queue.read_pointer[0]`` (from ``miss_ready``); with
+the parasitics read first, the same path reads -2.9 ps. Read in either
+order followed by a second reading of the constraints, it reads -2.9 ps,
+and the ECO's repairs came after such a second reading, so only its
+first report was off. That report's figures in the builds above
+(-75.9, -66.9) are for paths that do not start at a port and stand.
+The ECO now reads the parasitics first.
+
+*RSZ-0074.* On the same database, the setup repair stopped on
+``net6276`` as in the build. Run again with ``-skip_buffering`` it
+stopped the same way (moves: unbuffer, Vt swap, size up, pin swap,
+clone). Run again with ``-sequence "sizeup,swap,vt_swap"`` it ended
+without error, from -2.9 to -2.2 ps, and hold repair after it left
++6.4 ps. The ECO now runs that second repair after RSZ-0074.
