@@ -136,7 +136,8 @@ puts [port_clock_report]
 if {[info exists port_clock_window]} {
   source flow/port_clocks.tcl
   for {set round 1} {$round <= 3} {incr round} {
-    puts [balance_port_clocks $port_clock_window ICGx3_ASAP7_75t_R BUFx4_ASAP7_75t_R]
+    puts [balance_port_clocks $port_clock_window ICGx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+      [expr {[info exists port_input_late] ? $port_input_late : {}}]]
     legalise
     estimate_parasitics -placement
   }

@@ -40,7 +40,12 @@ proc remove_clock_buffer {inst} {
 # ungated registers and builds the gate's branch below it, so registers
 # behind a gate come late by the gate and the branch (at the top, port
 # registers spread -74/+70 ps around the mean after the tree).
-proc balance_port_clocks {window stronger_gate early_buffer} {
+#
+# late_inputs, {PORTS FLOOR}, holds the registers that capture from those
+# input ports no earlier than FLOOR ps from the mean (FLOOR above -window),
+# so that the inputs with the least time inside the block get some of the
+# window back.
+proc balance_port_clocks {window stronger_gate early_buffer {late_inputs {}}} {
   # The tree's own repairs run first, once, because they move every arrival
   # (about 100 ps earlier at the top, where a port register balanced before
   # them ended 59 ps early).
@@ -52,17 +57,34 @@ proc balance_port_clocks {window stronger_gate early_buffer} {
   }
   set all [clock_arrivals [all_registers -clock_pins]]
   set ports [clock_arrivals [port_register_pins]]
+  set late_names {}
+  set floor [expr {-$window}]
+  if {[llength $late_inputs]} {
+    lassign $late_inputs late_ports floor
+    foreach port [get_ports $late_ports] {
+      foreach inst [get_fanout -from $port -flat -endpoints_only -only_cells] {
+        dict set late_names [get_full_name $inst] 1
+      }
+    }
+    if {![dict size $late_names]} {
+      error "balance_port_clocks: no register captures from $late_ports"
+    }
+  }
   set gates {}
   set early {}
   dict for {clock arrivals} $ports {
     set average [mean [dict get $all $clock]]
     dict for {name arrival} $arrivals {
+      set low [expr {-$window}]
+      if {[dict exists $late_names [get_full_name [get_cells -of_objects [get_pins $name]]]]} {
+        set low $floor
+      }
       if {$arrival > $average + $window} {
         set gate [gate_of [get_pins $name]]
         if {$gate ne ""} {
           dict set gates [get_full_name $gate] $gate
         }
-      } elseif {$arrival < $average - $window} {
+      } elseif {$arrival < $average + $low} {
         set pin [get_pins $name]
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
       }

@@ -80,7 +80,11 @@ set channel_repeaters {
   {east {ins_valid ins_op ins_region* ins_vpn* ins_frame* ins_pages* miss_ready miss_valid miss_region* miss_vpn*}}
   {west {req_valid req_region* req_vpn* rsp_ready}}
 }
-set channel_repeater_cell BUFx6f_ASAP7_75t_R
+# The repeaters are SLVT: in the release run of 7508fdc the inputs with
+# the least time inside the block, miss_ready and rsp_ready, missed setup
+# after routing (-3.9 and -15.3 ps at SS), with their repeater's 58 and
+# 39 ps on the path.
+set channel_repeater_cell BUFx6f_ASAP7_75t_SL
 
 # Pins by edge, from its south or west end. They stand only where no slice
 # meets the edge, in the mouths of the channels on the west and east and
@@ -215,6 +219,15 @@ set hold_setup_loss {}
 # the clock-tree database of the first pass, this took them from -74/+70 ps
 # to -38/+48 ps.
 set port_clock_window [expr {0.05 * $core_period - 15}]
+# The registers that capture miss_ready and rsp_ready, the inputs with the
+# least time inside the block (412 and 462 ps at 1.052 ns), stand no
+# earlier than 5 ps before the mean. At global route in the release run of
+# 7508fdc they stood up to 21 ps early and missed by 24.7 ps
+# (u_miss_queue.head_vpn[3]) and 21.2 ps (staged_key[19]), while the miss
+# head's outputs had 64.5 ps in hand; after routing, staged_key[19] stood
+# 37.7 ps before the mean at SS and missed by 15.3 ps. On that build's
+# placement the floor took the first path to -15.0 ps at global route.
+set port_input_late {{miss_ready rsp_ready} -5}
 
 # The pool's step ends at the pool SRAMs' address pins and missed by 29.6 ps
 # at 1.052 ns after the tree's repairs, while their read data had 677 ps in
