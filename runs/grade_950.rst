@@ -308,3 +308,65 @@ stopped the same way (moves: unbuffer, Vt swap, size up, pin swap,
 clone). Run again with ``-sequence "sizeup,swap,vt_swap"`` it ended
 without error, from -2.9 to -2.2 ps, and hold repair after it left
 +6.4 ps. The ECO now runs that second repair after RSZ-0074.
+
+Build of ``7508fdc``
+--------------------
+
+``RECORD=1 make signoff`` from a clean checkout of ``7508fdc`` (early
+views with wires, the ECO's order and its RSZ-0074 repair). Both slice
+sign-offs passed::
+
+    SIGNOFF PASS mtt_slice_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mtt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +12.0 ps at 1.052 ns and +81.3 ps at 1.176 ns, hold +5.3 ps,
+40.6 mW at the grade and 36.4 mW at 850 MHz. The top's hold repair after
+the tree found 3,027 endpoints to mend and put in 113 hold buffers,
+against 7,753 and 239 in the first build, and no hold buffer stood on a
+slice's ``pool_req_*`` path. The top's worst setup by stage, at SS:
+
+============================= =========== ===================================================
+top, stage                    setup       worst path
+============================= =========== ===================================================
+after the tree (placement)    -16.8 ps    ``miss_ready`` to ``u_miss_queue.head_vpn[3]``
+global route                  -24.5 ps    the same
+routed, extracted             -15.3 ps    ``rsp_ready`` to ``u_miss_queue.staged_key[19]``
+second ECO round's start      -18.7 ps
+third ECO round's start       -17.2 ps
+============================= =========== ===================================================
+
+The routed figures come from a scratch session on ``5_2_route.odb`` with
+the round's extraction, parasitics first; hold there was -8.1 ps at FF
+before the ECO, +9.7 ps after its first round. The ECO's second and third
+rounds stopped in setup repair with RSZ-0074 on ``net8204`` (on the
+``rsp_ready`` path) and went on by sizing and swaps, as the ECO now does,
+but found nothing to gain. Every miss was on an input with the least time
+inside the block: ``rsp_ready`` (462 ps) and ``miss_ready`` (412 ps).
+On ``rsp_ready`` to ``staged_key[19]``::
+
+     711.0  711.0   clock network delay (propagated)
+     590.0 1301.0 v input external delay
+      39.3 1357.5 v rsp_ready_channel_repeater/Y (BUFx6f_ASAP7_75t_R)
+      80.4 1437.9 v rebuffer8270/Y (BUFx6f_ASAP7_75t_SL)
+     ...
+     593.3 1645.3   clock network delay (propagated)
+             -15.3   slack (VIOLATED)
+
+The reference register's late arrival (711.0 ps) against the capture's
+early one (593.3 ps) costs 117.7 ps: about 70 ps of on-chip variation on
+the insertion delay, and the capturing register standing 37.7 ps before
+the mean at SS. The run was stopped in the top's ECO rounds (after the
+slices' sign-offs) for the next commit.
+
+A trial on that build's placed top (tree stage on, 4 threads, in a tree
+that took the earlier stages from the build) held the registers that
+capture ``miss_ready`` and ``rsp_ready`` no earlier than 5 ps before the
+mean: the tree stage buffered 138 more registers (26 groups), the worst
+path after the tree went from -16.8 to +1.9 ps, and at global route from
+-24.5 to -15.0 ps (``miss_ready`` to ``head_vpn[3]``, whose register now
+stands 28 ps later while the reference stands 9.4 ps later). Hold after
+the tree read -36.0 ps at FF (``u_reorder_buffer.next_slot[0]`` to
+``spare_key[1]``, a register that captures ``rsp_ready`` and now comes
+later), which the global route's hold repair took to -7.9 ps, the same as
+without the change. Commit ``a15638e`` makes that floor part of the flow
+and the channel repeaters SLVT.
