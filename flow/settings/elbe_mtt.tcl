@@ -80,11 +80,13 @@ set channel_repeaters {
   {east {ins_valid ins_op ins_region* ins_vpn* ins_frame* ins_pages* miss_ready miss_valid miss_region* miss_vpn*}}
   {west {req_valid req_region* req_vpn* rsp_ready}}
 }
-# The repeaters are SLVT: in the release run of 7508fdc the inputs with
-# the least time inside the block, miss_ready and rsp_ready, missed setup
-# after routing (-3.9 and -15.3 ps at SS), with their repeater's 58 and
-# 39 ps on the path.
-set channel_repeater_cell BUFx6f_ASAP7_75t_SL
+# The repeaters are RVT. With SLVT repeaters and the input-register floor
+# below (run of a15638e), miss_ready had +30.1 ps of setup after routing,
+# but the inputs' minimum paths were so short that at SS they missed hold
+# by 26.7 ps into the lookup skid (req_vpn[31]) and 9.0 ps into the
+# insert hold register (ins_vpn[26]), and the ECO's hold repair mended
+# neither.
+set channel_repeater_cell BUFx6f_ASAP7_75t_R
 
 # Pins by edge, from its south or west end. They stand only where no slice
 # meets the edge, in the mouths of the channels on the west and east and
