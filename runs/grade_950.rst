@@ -370,3 +370,47 @@ the tree read -36.0 ps at FF (``u_reorder_buffer.next_slot[0]`` to
 later), which the global route's hold repair took to -7.9 ps, the same as
 without the change. Commit ``a15638e`` makes that floor part of the flow
 and the channel repeaters SLVT.
+
+Build of ``a15638e``
+--------------------
+
+``RECORD=1 make signoff`` from a clean checkout of ``a15638e``: the
+input-register floor of the trial above and SLVT channel repeaters. The
+slice is the same as in the build of ``7508fdc`` (no slice file changed).
+The top's worst setup at SS by stage:
+
+============================= =========== ===================================================
+top, stage                    setup       hold at SS
+============================= =========== ===================================================
+after the tree (placement)    +0.4 ps     -31.1 ps (``req_region[5]`` into the lookup skid)
+global route                  met         -30.9 ps (``req_vpn[29]`` into the skid)
+routed, extracted             +0.7 ps     -26.7 ps (``req_vpn[31]`` into the skid)
+============================= =========== ===================================================
+
+After routing, in a scratch session on ``5_2_route.odb`` with its
+extraction (parasitics first), by input:
+
+============== ============ ============ ============================================
+input          setup, SS    hold, SS     register
+============== ============ ============ ============================================
+``miss_ready`` +30.1 ps     +4.9 ps      ``u_miss_queue.read_pointer[0]``, ``head_vpn[8]``
+``rsp_ready``  +76.0 ps     -17.0 ps     ``u_miss_queue.staged_key[21]``, ``u_reorder_buffer.rsp_valid``
+``req_vpn``    +80.8 ps     -26.7 ps     ``u_lookup_input.u_skid``
+``ins_vpn``    +114.2 ps    -9.0 ps      ``u_insert_dispatch.held_vpn``
+============== ============ ============ ============================================
+
+Setup of every input was met, and every output had at least 84.8 ps
+(``miss_vpn[1]``). Hold at SS was not: the reference register's early
+arrival against the capturing register's late one costs about as much
+on-chip variation as setup does, and the SLVT repeaters shortened the
+minimum paths. The ECO's first round met setup (+0.7 to +20.6 ps), but
+its hold repair resized 21 cells and inserted one buffer, and left the
+skid at -26.7 ps; in the build of ``7508fdc`` the same repair had put in
+121 buffers and ended at +10.0 ps. Its legaliser then moved cells while
+the incremental global router could not restore 34 nets from their guides
+(GRT-0304), and the round's global route stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Both slice sign-offs ran as in the build above. Commit ``a50c3ed`` puts the
+repeaters back to RVT and keeps the floor.
