@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Slack is in ps at the SS corner
 with 5% OCV and the specification's uncertainty; before the clock tree the
 clocks are ideal and the wires are placement estimates. "n/r" means the
-stage was not reached, so the figure does not exist yet, and "(s/o)" marks
+stage was not reached, so the figure does not exist yet, "n/m" that the
+figure was not measured in that run, and "(s/o)" marks
 figures from a whole sign-off run on extracted parasitics, worst over
 modes and corners. (1) is the router's own count, which the sign-off run
 of the same stage did not confirm.
@@ -124,4 +125,12 @@ top, build of 9c6a14e       detailed      -75.9   -837    n/r      0         n/r
 (950 MHz)                   route
 top, M7 over the slices,    first ECO     -1.8    -2.8    +8.3     0         n/r   die 357.6x250.6  grade_950.rst
 build of 990d93c (950 MHz)  round
+slice, build of 7508fdc     final (s/o)   +12.0   0       +5.3     0         0     3,577 um2 cells  grade_950.rst
+(950 MHz)
+top, build of 7508fdc       detailed      -15.3   n/m     -8.1 FF  0         n/m   die 357.6x250.6  grade_950.rst
+(950 MHz)                   route
+top, input-register floor   global route  -15.0   n/m     -7.9     0         n/r   die 357.6x250.6  grade_950.rst
+on that placement (trial)
+top, build of a15638e       detailed      +0.7    0       -26.7 SS 0         n/m   die 357.6x250.6  grade_950.rst
+(950 MHz, SLVT repeaters)   route
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================
