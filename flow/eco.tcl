@@ -270,7 +270,12 @@ foreach clock [all_clocks] {
 # three pins in two rows of one column). Run again without rebuffering it
 # stopped the same way, so it then runs with sizing, pin swaps and Vt
 # swaps alone, which on that round went from -2.9 to -2.2 ps.
-set setup_args [list -setup -setup_margin $eco_setup_margin -skip_last_gasp]
+#
+# Buffers stay in: on the routed top of a50c3ed the resizer's buffer
+# removal crashed the first round (a segmentation fault in
+# Resizer::stitchTrees under UnbufferMove), and a buffer taken out of a
+# routed net means routing its driver's net again.
+set setup_args [list -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal]
 if {[catch {repair_timing {*}$setup_args} message]} {
   if {![string match *RSZ-0074* $message]} {
     error $message
