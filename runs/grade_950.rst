@@ -414,3 +414,43 @@ the incremental global router could not restore 34 nets from their guides
 
 Both slice sign-offs ran as in the build above. Commit ``a50c3ed`` puts the
 repeaters back to RVT and keeps the floor.
+
+Build of ``a50c3ed``
+--------------------
+
+``RECORD=1 make signoff`` from a clean checkout of ``a50c3ed`` (RVT
+repeaters, the input-register floor) ended ``6 passed, 1 failed``. Both
+slice sign-offs passed with the same figures as in the build of
+``7508fdc`` (setup +12.0 ps at the grade and +81.3 ps at 850 MHz, hold
++5.3 ps, 40.6 and 36.4 mW). The top repeated the trial above byte for
+byte up to global route (after the tree +1.9 ps setup and -36.0 ps hold,
+at global route -15.0 ps and -7.9 ps). After routing, extracted:
+setup -43.2 ps and hold -23.6 ps. The worst path::
+
+     716.8  716.8   clock network delay (propagated)
+     640.0 1356.8 v input external delay
+      36.8 1393.6 v miss_ready (in)
+      52.5 1446.1 v miss_ready_channel_repeater/Y (BUFx6f_ASAP7_75t_R)
+      89.4 1535.5 v place7668/Y (BUFx6f_ASAP7_75t_SL)
+     ...
+     608.6 1660.6   clock network delay (propagated)
+             -43.2   slack (VIOLATED)
+
+The placement buffer after the repeater drives the long wire to the miss
+queue in 89.4 ps, and the capturing register ``u_miss_queue.head_vpn[21]``
+stands early after routing although the tree stage held it within 5 ps
+of the mean on placement estimates. In the build of ``a15638e`` the same
+input had +30.1 ps: this class moves by some 70 ps between builds whose
+placements differ in the channel repeaters alone.
+
+The ECO's first round then crashed in setup repair::
+
+    13# rsz::UnbufferMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+    Segmentation fault
+
+Commit ``4ba77a4`` keeps buffers in the ECO's setup repair
+(``-skip_buffer_removal``). ``RECORD=1 make signoff`` of ``4ba77a4`` ran
+again in the same tree, where every stage before the ECO's first round was
+up to date by its content stamps (no input of those stages changed), so
+the ECO rounds, the final stage, all sign-off runs and the project's
+checks ran anew.
