@@ -194,8 +194,11 @@ engine's search step, each also run once with a planted fault that it
 must catch), `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 and the flow's share (the slice through global placement, the early
 sign-off run on the placed slice and on the synthesised top, and the
-floorplan check on the placed slice), the last three side by side. It ends
-with a line `N passed, N failed`.
+floorplan check on the placed slice), the last three side by side. Then
+the pin check (`scripts/check_pins.py`) holds the slice's placed pins and
+die to release 1.1's (`flow/pins/`, generated from the floorplan
+databases of `10258a9`), and runs once more with one pin moved 0.216 um,
+where it must fail. It ends with a line `N passed, N failed`.
 
     make signoff
 
@@ -350,10 +353,11 @@ the spare gates' open outputs for unannotated nets and failed; `ffbe1ac`
 fixed it.) The integration notes give the register map, spares, chain
 lengths and views of 1.1.
 
-To rebuild the base alone: `git checkout` the commit in
-`flow/eco/base_commit`, copy the lock in, `RECORD=1 make signoff`. To
-rebuild release 1.1: on main, copy the lock in and run `RECORD=1 make
-signoff`. It extracts the base into `build/base` with `git archive`,
+To rebuild the base alone: `git checkout 377f70e` (the commit in
+`flow/eco/base_commit` of `10258a9`), copy the lock in, `RECORD=1 make
+signoff`. To rebuild release 1.1: `git checkout 10258a9`, copy the lock
+in beside the checkout and run `RECORD=1 make signoff` there (main no
+longer holds the change machinery). It extracts the base into `build/base` with `git archive`,
 builds it there, links `build/mtt_slice` to the base's slice, makes the
 change on a copy of the base's routed top in `build/elbe_mtt_eco`, and
 signs off the slice and `elbe_mtt_eco` (`signoff/elbe_mtt_eco.toml`,
