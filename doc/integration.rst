@@ -8,7 +8,8 @@ inserts and invalidates from the host, and a third sends each miss to the
 host table fetch engine. Its registers sit on the NIC's register ring as
 node 5.
 
-The block is one hard macro, ``elbe_mtt``, for ASAP7 at 850 MHz. It holds
+The block is one hard macro, ``elbe_mtt``, for ASAP7. Releases 1.0 and
+1.1 run at 850 MHz; release 1.2 is the 950 MHz speed grade. It holds
 four copies of the hardened slice ``mtt_slice`` and a spine with the top
 logic and four SRAMs, 28 SRAMs in all. The function is given in the
 Elbe-MTT specification and the ports and registers in full in the Elbe-MTT
@@ -141,14 +142,17 @@ port             dir   width timing
 ================ ===== ===== ============================================
 ``clk``          in    1     core clock
 ``ring_clk``     in    1     ring clock
-``rst_n``        in    1     asynchronous, bounded to 1.176 ns into its
-                             synchroniser
+``rst_n``        in    1     asynchronous, bounded to one core period
+                             (1.052 ns at the grade, 1.176 ns at
+                             850 MHz) into its synchroniser
 ``ring_rst_n``   in    1     asynchronous, bounded to 5 ns into its
                              synchroniser
 ``scan_en``      in    1     0 in the functional mode
 ``test_mode``    in    1     0 in the functional mode
-``scan_in``      in    20    588 ps on ``clk`` (bit 19 2.5 ns on
-                             ``ring_clk``) in the functional mode
+``scan_in``      in    20    half a core period on ``clk`` (526 ps at
+                             the grade, 588 ps at 850 MHz; bit 19
+                             2.5 ns on ``ring_clk``) in the functional
+                             mode
 ``scan_out``     out   20    the same
 ================ ===== ===== ============================================
 
@@ -161,7 +165,8 @@ Clocks
 clock        frequency period   setup        hold         relation
                                 uncertainty  uncertainty
 ============ ========= ======== ============ ============ ===========================
-``clk``      850 MHz   1.176 ns 35 ps        8 ps         core
+``clk``      950 MHz   1.052 ns 35 ps        8 ps         core, release 1.2
+``clk``      850 MHz   1.176 ns 35 ps        8 ps         core, releases 1.0 and 1.1
 ``ring_clk`` 200 MHz   5 ns     150 ps       8 ps         asynchronous to ``clk``
 shift        100 MHz   10 ns    as above     as above     both clocks, ``scan_en`` at 1
 ============ ========= ======== ============ ============ ===========================
@@ -269,8 +274,9 @@ layer    straps
 M9       a group of five 2 um straps every 4.5 um for each net under each
          bump column, VSS west and VDD east of the column, 3 um apart
 M8       2 um VDD and VSS straps every 8 um across the columns
-M7       0.544 um straps every 5.4 um over the whole die, landing on the
-         slices' M6 supply pins
+M7       0.544 um straps every 5.4 um over the spine and the channels;
+         over each slice a VDD and a VSS strap every 2.7 um from release
+         1.2 on (5.4 um before), landing on the slices' M6 supply pins
 M5, M6   straps every 5.4 um in the spine and the channels, with M1 and
          M2 rails under the cells
 slice    M5 straps every 2.7 um and M6 every 5.4 um, M1 and M2 rails, and

@@ -174,16 +174,16 @@ off both ends of every chain (commit ``e4a0026``), and chain 3 ends on
 with setup +8.0 ps and hold +7.3 ps (FF), 40.6 mW on the workload, of
 which 0.80 mW leakage, and sign-off's ``ir`` within the slice's 0.3%.
 
-=================== ============ ============
-slice, sign-off     950 MHz      850 MHz
-=================== ============ ============
+=================== ============= =============
+slice, sign-off     950 MHz       850 MHz
+=================== ============= =============
 verdict             FAIL (clocks) PASS (28)
-setup, SS           +8.0 ps      +86.8 ps
-hold, FF            +7.3 ps      +7.3 ps
-port skew, SS       55.1 ps      55.1 ps
-limit               52.6 ps      58.8 ps
-power               40.6 mW      36.4 mW
-=================== ============ ============
+setup, SS           +8.0 ps       +86.8 ps
+hold, FF            +7.3 ps       +7.3 ps
+port skew, SS       55.1 ps       55.1 ps
+limit               52.6 ps       58.8 ps
+power               40.6 mW       36.4 mW
+=================== ============= =============
 
 The top routed, and its first ECO round found 55 setup misses on
 extracted parasitics, worst -75.9 ps, all of them from the slices'
