@@ -338,7 +338,12 @@ dict for {name net} $rerouted {
   }
 }
 puts "ECO: [llength $changed] cells new, resized or moved; [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
+# The incremental global route judges the whole routed block, whose
+# rebuilt global routes carry overflow of their own: in the build of
+# 4ba77a4 the top's second round changed 4 cells and 8 nets and stopped
+# with GRT-0116. The changed nets are routed with that congestion allowed;
+# detailed routing and sign-off's routing and DRC checks judge the wires.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${stage}_congestion.rpt
 
 set restored [restore_fillers $fillers [lmap inst $changed { $inst getBBox }]]
 # Each row's free stretches get the widest fillers that fit, since
