@@ -16,6 +16,52 @@ Elbe-MTT specification and the ports and registers in full in the Elbe-MTT
 interface. These notes give what the chip needs to place, feed, clock,
 test and time the block.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2, the 950 MHz speed grade of the block, is not released yet:
+its slice is signed off at the grade, its top is not. The core clock is
+1.052 ns. It keeps the outline, the slices' places, the pins, the ports
+and their budgets, the bump map, the ring clock (5 ns) and the scan shift
+clock (10 ns) of releases 1.0 and 1.1; a project check
+(``scripts/check_pins.py``) holds both levels' placed pins, the die and
+the bump map to those of the floorplan of release 1.1. Both levels are
+built anew from the RTL, which includes ``STATUS[2]`` ``pool_exhausted``
+of release 1.1. For the chip it changes these things.
+
+- Core clock. ``clk`` may run at up to 950 MHz (1.052 ns), with the
+  same 35 ps of setup and 8 ps of hold uncertainty. The port budgets
+  outside the block are the same figures as before, so the time left
+  inside the block is 522 ps for requests, 462 ps for responses, 582 ps
+  for inserts and 412 ps for misses. The reset bound into the
+  synchroniser and the functional-mode scan budgets follow the period
+  (1.052 ns and 526 ps). Each level's layout is also judged against the
+  850 MHz limits; the slice passes both.
+- Chained lookups. A lookup that follows a chain into the overflow pool
+  is answered one cycle later than in release 1.1, and its pool port is
+  free for the slice's next pool request one cycle later, so chained
+  lookups queued on one slice can come out up to 33 cycles later in a
+  burst. Home-bucket hits still take 10 cycles. Response order, the
+  ports' handshakes and the miss port's cycle timing are unchanged; the
+  miss outputs now come straight from a register at the spine's east
+  edge.
+- Timing views. The grade will have its own Liberty views at SS, TT and
+  FF (``elbe_mtt_SS.lib`` and so on, made from the grade's final
+  database and its extraction), which ``make handoff`` collects once the
+  top is signed off. The views of release 1.1 do not describe this
+  layout.
+- Clock insertion delay. The grade's top has no signed-off timing
+  model yet, so its insertion delay is not given here; release 1.1's was
+  not recorded.
+- Power. A slice takes 40.6 mW on the workload at the grade (36.4 mW
+  at 850 MHz), of which 0.80 mW is leakage, with 2.0% of its cells SLVT
+  (sign-off runs of ``7508fdc`` to ``4ba77a4``). The top's figures wait
+  for its sign-off.
+- Power grid. Over each slice the top's M7 straps now stand every 2.7 um
+  (every 5.4 um in release 1.1), with vias to the slices' M6 supply pins
+  and to M8 at each crossing. M8 and M9 and the bumps are unchanged, so
+  the chip's connection to the block is too.
+
 Changes in release 1.1
 ----------------------
 

@@ -454,3 +454,23 @@ again in the same tree, where every stage before the ECO's first round was
 up to date by its content stamps (no input of those stages changed), so
 the ECO rounds, the final stage, all sign-off runs and the project's
 checks ran anew.
+
+The run of ``4ba77a4`` in that tree rebuilt both levels' ECO rounds. The
+slice passed both sign-offs again with the same figures (setup +12.0 ps
+at the grade, +81.3 ps at 850 MHz, hold +5.3 ps). The top's first round
+ran without a crash; its setup repair resized 12 cells and inserted one
+buffer, but could not rebuffer the ``miss_ready`` wire (``RSZ-0075
+makeBufferedNet failed for driver place7668/Y``), and its hold repair put
+in 101 buffers (hold -29.8 to +10.0 ps). The second round began at
+-43.7 ps of setup and +10.0 ps of hold, changed 4 cells and 8 nets, and
+its incremental global route stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Commit ``dc9c4e2`` lets the ECO's incremental global route finish with
+the routed block's own congestion and leaves the wires to detailed
+routing and sign-off. Its ``RECORD=1 make signoff`` ran in the same tree.
+There the content stamp of ``flow/eco.tcl`` was dated back by hand, so
+that the ECO rounds that had finished (both of the slice's, and the
+top's first, none of which met congestion) were kept; the top ran again
+from its second round.

@@ -133,4 +133,8 @@ top, input-register floor   global route  -15.0   n/m     -7.9     0         n/r
 on that placement (trial)
 top, build of a15638e       detailed      +0.7    0       -26.7 SS 0         n/m   die 357.6x250.6  grade_950.rst
 (950 MHz, SLVT repeaters)   route
+top, build of a50c3ed       detailed      -43.2   n/m     -23.6 SS 0         n/m   die 357.6x250.6  grade_950.rst
+(950 MHz, RVT repeaters)    route
+top, build of 4ba77a4, same first ECO     -43.7   n/m     +10.0    0         n/m   die 357.6x250.6  grade_950.rst
+tree (950 MHz)              round
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

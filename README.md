@@ -7,7 +7,8 @@ table through an insert port, and misses go out to the host table fetch
 engine. The table is a two-choice hash over four hardened slices
 (`mtt_slice`, `u_slice0` to `u_slice3`) around a spine (`elbe_mtt`) that
 holds the hash, crossbar, reorder buffer, overflow pool and register ring
-node, with 28 SRAMs in all. It is built for ASAP7 at 850 MHz.
+node, with 28 SRAMs in all. It is built for ASAP7: releases 1.0 and 1.1
+at 850 MHz, release 1.2 at 950 MHz.
 
 ![Top level, routed](doc/images/elbe_mtt_final.png)
 
@@ -23,47 +24,51 @@ between the slices.
 |---|---|---|---|
 | 1.0 | `8b9f0e3` | 850 MHz | signed off at both levels (`runs/top_eco_closure.rst`) |
 | 1.1 | `10258a9` (base `377f70e`) | 850 MHz | signed off at both levels; spare cells and `STATUS[2]` `pool_exhausted` made on metal (`runs/release_11.rst`) |
-| 1.2 | not yet | 950 MHz | in progress on main: not signed off |
+| 1.2 | not yet (main) | 950 MHz | the slice is signed off at 950 MHz; the top is not: no sign-off yet; after its first ECO round, setup at SS misses by 43.7 ps on the `miss_ready` input paths (`signoff/pending`) |
 
 Release 1.2 is the 950 MHz speed grade (core clock 1.052 ns) at the same
 outlines, pins and bumps, built anew from the RTL with `STATUS[2]` in
-the RTL and its own timing models. On main so far:
+the RTL and its own timing models. Main holds it so far as follows
+(records in `runs/grade_950.rst`, `runs/tree_repeat.rst`,
+`runs/grid_950.rst`):
 
-- The grade's limits (`signoff/*_950.limits.toml`) and configurations
-  (`signoff/mtt_slice_950.toml`, `signoff/elbe_mtt_950.toml`). The 850 MHz
-  configurations (`signoff/mtt_slice.toml`, `signoff/elbe_mtt.toml`)
-  judge the same layout against the 850 MHz limits. Every period-derived
-  figure in the SDCs follows `CORE_PERIOD_PS`, which each sign-off mode
-  and `make` (`GRADE=950`, the default, or `GRADE=850`) set.
-- Synthesis maps for the period less 176 ps (876 ps). The cell counts and
-  areas did not move, so neither did the starting utilisation
-  (`runs/grade_950.rst`).
-- A repeatable clock tree stage: two runs from one placed top write
-  byte-equal databases (`runs/tree_repeat.rst`).
-- The two planned RTL changes after freeze (G1 and G2 of the design
-  review), with the miss outputs' repeaters in the east island and the
-  pool SRAMs clocked after the flops. After the top's tree they take the
-  miss outputs from -78.8 to +112.2 ps and the pool's follow result from
-  -45.9 to +536.2 ps (`runs/grade_950.rst`).
-- The ECO rounds retry after `DRT-1231` from their pre-route database in
-  a session of their own.
+- The grade's limits and configurations (`signoff/*_950.toml`), with the
+  850 MHz configurations judging the same layout; every period-derived
+  SDC figure follows `CORE_PERIOD_PS`, which `make` (`GRADE=950`, the
+  default) and each sign-off mode set.
+- Synthesis for the period less 176 ps; a clock tree stage that repeats
+  byte for byte; the two RTL changes after freeze (G1, G2) and the miss
+  queue's sums; the pool SRAMs clocked after the flops; M7 every 2.7 um
+  over the slices; the ECO rounds' retry after `DRT-1231`, their repair by
+  sizing alone after `RSZ-0074`, and no buffer removal in them (a crash).
+- Early slice views that estimate wires (without, the top put about
+  480 ps of hold buffers on the slices' pool request paths), and
+  registers that capture `miss_ready` and `rsp_ready` clocked no earlier
+  than 5 ps before the mean.
+- A pin check that holds both levels' placed pins, die and bump map to
+  release 1.1's (`scripts/check_pins.py`).
 
-The grade is not signed off. In its builds so far (`runs/grade_950.rst`):
+The slice signs off at both grades in three builds in a row (`7508fdc`,
+`a15638e`, `a50c3ed`): `SIGNOFF PASS mtt_slice_950` (28 checks, setup
++12.0 ps, hold +5.3 ps) and `SIGNOFF PASS mtt_slice` (+81.3 ps at
+1.176 ns).
 
-- The slice, built from the commit of the scan fix (`e4a0026`), passes
-  every check of `signoff/mtt_slice_950.toml` but `record`, since its
-  figures were not yet written to `runs/signoff.csv`: setup +12.0 ps,
-  hold +5.3 ps, port skew 40.2 ps of 52.6. The build of `9c6a14e` passed
-  the 850 MHz limits (28 checks) and missed the grade's port skew by
-  2.5 ps at a spare flop that ended a scan chain, which `e4a0026` fixes.
-- The top routes, and its first ECO round took it from -66.9 to -1.8 ps
-  of setup, but the resizer then stops with `RSZ-0074` on one net in the
-  next round (and already in the first on the other grid), so the top
-  has no GDS at the grade.
+The top of the grade has no sign-off yet. Its builds:
 
-The tables below give releases 1.1 and 1.0. The release 1.0 rebuild from
-its commit now meets release 1.1's bench in the lock, so its `lock`
-check fails on `tb/elbe_mtt_tb.sv`.
+| build | top after routing, setup / hold at SS | how it ended |
+|---|---|---|
+| `7508fdc` (early views with wires) | -15.3 / -8.1 ps (`rsp_ready`) | ECO rounds kept setup near -17 ps; stopped by hand |
+| `a15638e` (input-register floor, SLVT repeaters) | +0.7 / -26.7 ps (request inputs' hold) | ECO hold repair left -26.7 ps; round stopped with `GRT-0116` |
+| `a50c3ed` (floor, RVT repeaters) | -43.2 / -23.6 ps (`miss_ready`) | ECO crashed in buffer removal |
+| `4ba77a4` (same tree, no buffer removal in the ECO) | -43.7 / +10.0 ps after the first round | second round stopped with `GRT-0116` |
+
+The build of `dc9c4e2` (congestion allowed in the ECO's incremental
+global route) was running at the time of writing, in the same tree,
+from the top's second ECO round on.
+
+The tables below give releases 1.1 and 1.0 after the grade's. The
+release 1.0 rebuild from its commit now meets release 1.1's bench in the
+lock, so its `lock` check fails on `tb/elbe_mtt_tb.sv`.
 
 ## Targets and results
 
@@ -212,14 +217,16 @@ same layout, against the grade's limits (`signoff/mtt_slice_950.toml`,
 checks follow on both levels at the grade: the floorplan and scan
 targets, the spare clusters, the scan shift simulation through every
 chain, static IR drop per rail at 1.25 times the workload's power, and
-flat timing across the hierarchy in both modes at SS, TT and FF. It ends
-with a tally. `RECORD=1 make signoff` also writes `runs/signoff.csv`. It
+flat timing across the hierarchy in both modes at SS, TT and FF, and the
+pin check against release 1.1 on both final databases. It ends with a
+tally. `RECORD=1 make signoff` also writes `runs/signoff.csv`. It
 stops after the slice's sign-off when the top fails to reach GDS. Release
 1.0's `make signoff` (commit `8b9f0e3`) took 1 h 24 min from a clean
 checkout on this machine (15 cores) and release 1.1's 1 h 46 min
-(`runs/release_11.rst`). The grade's run of `9c6a14e` from a clean
-checkout ended `5 passed, 2 failed` (the top's first ECO round stopped
-and the slice's port skew missed, `runs/grade_950.rst`).
+(`runs/release_11.rst`). The grade's runs from a clean checkout took
+about an hour to the top's first ECO round (both levels built from the
+RTL, the slice's two sign-offs beside the top's routing); their
+outcomes are in `runs/grade_950.rst`.
 
     make handoff
 
@@ -242,30 +249,39 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.2, in the order that unblocks most:
 
-- The top's ECO rounds stop with the resizer's `RSZ-0074` ("Failed to
-  build tree from global routes for pin 'place6279/Y' and net 'net6276'
-  ... found route to 1 pins, expected 2"), a net of three pins within one
-  row's height. Holding the net and repairing again did not help (five
-  stops in a row). The top of the grade therefore has no GDS, timing
-  models or sign-off, and `make signoff` ends with `flow-top` failed.
-- On the top's routed database the slices' `pool_req_*` outputs carry
-  four hold buffers of about 110 ps each into the pool's request queues,
-  put there by the tree stage's hold repair against the slices' early
-  views (-75.9 ps of setup after routing).
-- The slice at the grade needs one run with `--record` to write its
-  figures to `runs/signoff.csv`.
-- The top's stronger grid (M7 every 2.7 um over the slices) reads 14.54
-  and 15.90 mV at its floorplan against 18.38 mV at 1.25 times the
-  grade's estimate. Sign-off's own `ir` of the top at the grade has not
-  run, since the top has no final database. The slice's floorplan
-  estimate reads over its share (`runs/grid_950.rst`), where the routed
-  slice passes sign-off's `ir`.
-- `make handoff` of the grade, the grade's timing models and insertion
-  delay, the pictures of the final grade and the integration notes of
-  release 1.2 wait for a top that reaches GDS.
-- Every input path's capture clock takes the early OCV derate on about
-  600 ps of the top's insertion delay, against a budget counted from the
-  late mean arrival, which costs the port paths about 50 ps at SS.
+- The top at the grade misses setup at SS on the `miss_ready` input
+  paths into the miss queue's head and pointer registers: -43.7 ps after
+  the first ECO round of the build of `4ba77a4` (`signoff/pending`). The
+  ECO's resizer cannot rebuffer that wire (`RSZ-0075`). Three attempts
+  did not close it: the miss head register at the spine's east edge with
+  planned repeaters (G1), the input-register floor, and SLVT channel
+  repeaters (withdrawn for hold at SS). The top's sign-off at the grade
+  and at 850 MHz, the project's checks on the top, `make handoff`, the
+  grade's timing models and insertion delay, the top's final pictures
+  and the integration figures of release 1.2 wait for a top that reaches
+  GDS, which no build of this grade has yet.
+- The `miss_ready` input class moves by about 70 ps between builds whose
+  placements differ only slightly (+30.1 ps after routing with SLVT
+  channel repeaters in the build of `a15638e`, -43.2 ps with RVT ones in
+  that of `a50c3ed`): the placement buffer after the east repeater drives
+  the 100 um wire to the miss queue, and its register's clock moves after
+  the tree stage balanced it. A planned second repeater on that wire, or
+  the miss queue's pop logic at the east edge, has not been tried.
+- With SLVT channel repeaters the ECO's hold repair mended the request
+  inputs' hold into the lookup skid by resizing alone and left -26.7 ps
+  (121 buffers and +10.0 ps in the build before), and that round's global
+  route then stopped with `GRT-0116` after `GRT-0304` on 34 nets. The
+  cause in the resizer is not known; the repeaters are RVT again.
+- In the ECO rounds the extraction names the SRAM clock-lag buffers'
+  nets with their escaped brackets (`u_pool.g_ram\[1\]...`) and OpenSTA
+  does not find them (`STA-1650`), so those clock nets have no extracted
+  wire in the ECO's own timing. Sign-off extracts on its own.
+- `make signoff` of the release has not run from a clean checkout in one
+  run: the build of `4ba77a4` took every stage before the ECO from the
+  build of `a50c3ed`, whose inputs it did not change.
+- Release 1.1's clock insertion delay was never recorded and its build
+  is not on this machine, so the integration notes give the grade's
+  alone.
 - With G2 a follow holds its pool port one cycle longer, so chained
   lookups queued behind each other on one slice come out up to 33 cycles
   later than in release 1.1 (the bench's `ring` run; `full` took 4,321
@@ -281,6 +297,10 @@ Release 1.2, in the order that unblocks most:
 - The top's 80 um far-leaf reach has not acted in any run, and the 125 um
   ring-clock leaf of the run of `04ab073` is not known to be prevented by
   anything else.
+- Every input path's capture clock takes the early derate, and the
+  reference register the late one, on about 700 ps of the top's
+  insertion delay at SS, which costs the port paths about 70 ps (the
+  slices' insertion now enters the top's tree from views with wires).
 
 Release 1.0's items, still open:
 
@@ -307,6 +327,12 @@ timing are the project's own scripts, listed in `make signoff`, and each
 has been seen to fail on a planted fault or a bad input (runs/).
 
 ## Release notes
+
+Release 1.2 (the 950 MHz grade) is not released: its slice is signed
+off at 950 and 850 MHz, its top is not (see Status and Open items).
+`doc/images/mtt_slice_950_final.png` (routing, M1 to M6) and
+`doc/images/mtt_slice_950_units.png` (registers by unit, SLVT cells in
+red) show the grade's slice from the build of `4ba77a4`.
 
 Releases are named by commit. The repository holds no tags; an earlier
 version of this file called release 1.0 "tagged `v1.0`", which was wrong.
