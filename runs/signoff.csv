@@ -31,15 +31,29 @@ elbe_mtt_eco,timed_endpoints,47067
 elbe_mtt_eco,wire_length_um,492521
 mtt_slice,bench_hit_latency_cycles,10
 mtt_slice,bench_lookups_per_cycle,1
-mtt_slice,cell_area_um2,3539.62
+mtt_slice,cell_area_um2,3576.78
 mtt_slice,core_area_um2,15723.7
 mtt_slice,die_area_um2,16274
 mtt_slice,excepted_endpoints,0
 mtt_slice,exceptions,2
-mtt_slice,hold_slack_ns,0.005563
+mtt_slice,hold_slack_ns,0.005252
 mtt_slice,period_ns,1.176
-mtt_slice,power_mw,36.3867
-mtt_slice,setup_slack_ns,0.006228
+mtt_slice,power_mw,36.4168
+mtt_slice,setup_slack_ns,0.081306
 mtt_slice,synth_cells,16535
-mtt_slice,timed_endpoints,19424
-mtt_slice,wire_length_um,209001
+mtt_slice,timed_endpoints,19428
+mtt_slice,wire_length_um,213422
+mtt_slice_950,bench_hit_latency_cycles,10
+mtt_slice_950,bench_lookups_per_cycle,1
+mtt_slice_950,cell_area_um2,3576.78
+mtt_slice_950,core_area_um2,15723.7
+mtt_slice_950,die_area_um2,16274
+mtt_slice_950,excepted_endpoints,0
+mtt_slice_950,exceptions,2
+mtt_slice_950,hold_slack_ns,0.005252
+mtt_slice_950,period_ns,1.052
+mtt_slice_950,power_mw,40.6274
+mtt_slice_950,setup_slack_ns,0.012039
+mtt_slice_950,synth_cells,16535
+mtt_slice_950,timed_endpoints,19428
+mtt_slice_950,wire_length_um,213422
