@@ -62,9 +62,14 @@ The top of the grade has no sign-off yet. Its builds:
 | `a50c3ed` (floor, RVT repeaters) | -43.2 / -23.6 ps (`miss_ready`) | ECO crashed in buffer removal |
 | `4ba77a4` (same tree, no buffer removal in the ECO) | -43.7 / +10.0 ps after the first round | second round stopped with `GRT-0116` |
 
-The build of `dc9c4e2` (congestion allowed in the ECO's incremental
-global route) was running at the time of writing, in the same tree,
-from the top's second ECO round on.
+| `dc9c4e2` (same tree, congestion allowed in the ECO's incremental global route) | -43.3 / +10.0 ps at the fourth round's start | reached GDS; its sign-off runs were still running when this was written |
+
+On that final top, run by hand: the floorplan check passes 14 of 14
+(SLVT 1,950 of 47,076 cells, 4.1%; 84 spare clusters, 1.43% of the cell
+area; channels 8.616 um, repeaters alone), and the pin check passes on
+both levels (315 ports and 35 bumps at the top, 400 ports in the slice,
+as in release 1.1). The slice's floorplan check on its final database
+passes 12 of 12 (SLVT 2.5%, 36 clusters, 1.34%).
 
 The tables below give releases 1.1 and 1.0 after the grade's. The
 release 1.0 rebuild from its commit now meets release 1.1's bench in the
@@ -259,7 +264,8 @@ Release 1.2, in the order that unblocks most:
   and at 850 MHz, the project's checks on the top, `make handoff`, the
   grade's timing models and insertion delay, the top's final pictures
   and the integration figures of release 1.2 wait for a top that reaches
-  GDS, which no build of this grade has yet.
+  sign-off; the build of `dc9c4e2` reached GDS, but its sign-off runs had
+  not ended when this was written.
 - The `miss_ready` input class moves by about 70 ps between builds whose
   placements differ only slightly (+30.1 ps after routing with SLVT
   channel repeaters in the build of `a15638e`, -43.2 ps with RVT ones in
@@ -330,9 +336,11 @@ has been seen to fail on a planted fault or a bad input (runs/).
 
 Release 1.2 (the 950 MHz grade) is not released: its slice is signed
 off at 950 and 850 MHz, its top is not (see Status and Open items).
-`doc/images/mtt_slice_950_final.png` (routing, M1 to M6) and
-`doc/images/mtt_slice_950_units.png` (registers by unit, SLVT cells in
-red) show the grade's slice from the build of `4ba77a4`.
+`doc/images/mtt_slice_950_final.png` and `elbe_mtt_950_final.png`
+(routing below M8) and `mtt_slice_950_units.png` and
+`elbe_mtt_950_units.png` (registers by unit, SLVT cells in red) show the
+grade's slice (build of `4ba77a4`) and its top, not signed off (build of
+`dc9c4e2`), drawn by `flow/image.tcl` and `flow/image_place.tcl`.
 
 Releases are named by commit. The repository holds no tags; an earlier
 version of this file called release 1.0 "tagged `v1.0`", which was wrong.
