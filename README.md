@@ -61,7 +61,6 @@ The top of the grade has no sign-off yet. Its builds:
 | `a15638e` (input-register floor, SLVT repeaters) | +0.7 / -26.7 ps (request inputs' hold) | ECO hold repair left -26.7 ps; round stopped with `GRT-0116` |
 | `a50c3ed` (floor, RVT repeaters) | -43.2 / -23.6 ps (`miss_ready`) | ECO crashed in buffer removal |
 | `4ba77a4` (same tree, no buffer removal in the ECO) | -43.7 / +10.0 ps after the first round | second round stopped with `GRT-0116` |
-
 | `dc9c4e2` (same tree, congestion allowed in the ECO's incremental global route) | -43.3 / +10.0 ps at the fourth round's start | reached GDS; its sign-off runs were still running when this was written |
 
 On that final top, run by hand: the floorplan check passes 14 of 14
@@ -71,7 +70,8 @@ both levels (315 ports and 35 bumps at the top, 400 ports in the slice,
 as in release 1.1). The slice's floorplan check on its final database
 passes 12 of 12 (SLVT 2.5%, 36 clusters, 1.34%).
 
-The tables below give releases 1.1 and 1.0 after the grade's. The
+The tables below give releases 1.1 and 1.0; the grade's slice figures
+are above. The
 release 1.0 rebuild from its commit now meets release 1.1's bench in the
 lock, so its `lock` check fails on `tb/elbe_mtt_tb.sv`.
 
