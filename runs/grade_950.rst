@@ -474,3 +474,23 @@ There the content stamp of ``flow/eco.tcl`` was dated back by hand, so
 that the ECO rounds that had finished (both of the slice's, and the
 top's first, none of which met congestion) were kept; the top ran again
 from its second round.
+
+In the run of ``dc9c4e2`` the top's second, third and fourth ECO rounds
+ran through (4, 1 and 7 cells changed; 8, 2 and 10 nets routed again)
+and the top reached its final database and GDS. Each round began at
+-43.7, -43.8 and -43.3 ps of setup and +10.0 ps of hold at SS: the
+rounds could not mend the ``miss_ready`` class. On the final databases,
+run by hand with the committed scripts::
+
+    PASS slvt share: 1950 of 47076 cells (4.1%), at most 32%
+    PASS channels: 8.616 um, 8.616 um wide, at most 10.0, repeaters alone
+    PASS spares: 84 clusters (9 with a ring-clock flop), 114.7 um2, 1.43% of 8032 um2 of cells; every logic cell within 16.7 um of a cluster (at most 24.0); 0 gates in use
+    14 passed, 0 failed                                      (top, scripts/check_floorplan.py)
+    PASS slvt share: 562 of 22276 cells (2.5%), at most 32%
+    12 passed, 0 failed                                      (slice)
+    PASS pins: die, 315 ports and 35 bumps as in flow/pins/elbe_mtt_11.txt
+    PASS pins: die, 400 ports and 0 bumps as in flow/pins/mtt_slice_11.txt
+
+The top's two sign-off runs (``elbe_mtt_950``, ``elbe_mtt``) and the
+project's scan, flat timing and IR checks had started and not ended when
+this record was written.
