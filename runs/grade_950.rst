@@ -494,3 +494,21 @@ run by hand with the committed scripts::
 The top's two sign-off runs (``elbe_mtt_950``, ``elbe_mtt``) and the
 project's scan, flat timing and IR checks had started and not ended when
 this record was written.
+
+The top's sign-off runs of that build ended::
+
+    SIGNOFF FAIL elbe_mtt_950 (not signed off): 26 passed; failed: power, ir, parasitics; open: slack; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF FAIL elbe_mtt (not signed off): 27 passed; failed: power, ir, parasitics; not applicable: frozen, antenna, rebuilt, record
+
+At 850 MHz setup is +81.0 ps and hold +10.0 ps; at the grade setup is
+-43.0 ps (``miss_ready`` to ``u_miss_queue.head_vpn[21]``, 48 endpoints,
+the pending row). Both fail ``parasitics`` on five SRAM clock nets::
+
+    fail SS: 5 of 48159 loaded nets have no or partial parasitics (unrouted or open?): u_pool.g_ram\[1\].u_ram.u_macro_clk, u_pool.g_ram\[0\].u_ram.u_macro_clk, u_pool.g_ram[0].u_ram.u_macro_clk_lag_0, ...
+
+and ``power`` and ``ir`` on the same cause (``instance
+u_pool.g_ram\[1\].u_ram.u_macro_clk_lag_buffer_0:A not found``). The tree
+stage builds those names from the SRAM instances' escaped names, which
+the ECO's own reading of the extraction also reported (STA-1650). The
+project's scan, flat timing and IR checks of this build had not ended
+when this record was written.

@@ -1,19 +1,32 @@
 name,figure,value
 elbe_mtt,bench_hit_latency_cycles,10
 elbe_mtt,bench_lookups_per_cycle,1
-elbe_mtt,cell_area_um2,7799.28
+elbe_mtt,cell_area_um2,8041.29
 elbe_mtt,core_area_um2,88288.3
 elbe_mtt,die_area_um2,89605.8
-elbe_mtt,excepted_endpoints,768
+elbe_mtt,excepted_endpoints,772
 elbe_mtt,exceptions,17
-elbe_mtt,hold_slack_ns,0.000976
+elbe_mtt,hold_slack_ns,0.010027
 elbe_mtt,max_delays_ns,6.176
 elbe_mtt,period_ns,1.176
-elbe_mtt,power_mw,180.632
-elbe_mtt,setup_slack_ns,0.003778
-elbe_mtt,synth_cells,39715
-elbe_mtt,timed_endpoints,46874
-elbe_mtt,wire_length_um,488496
+elbe_mtt,setup_slack_ns,0.080977
+elbe_mtt,synth_cells,39859
+elbe_mtt,timed_endpoints,47346
+elbe_mtt,wire_length_um,469055
+elbe_mtt_950,bench_hit_latency_cycles,10
+elbe_mtt_950,bench_lookups_per_cycle,1
+elbe_mtt_950,cell_area_um2,8041.29
+elbe_mtt_950,core_area_um2,88288.3
+elbe_mtt_950,die_area_um2,89605.8
+elbe_mtt_950,excepted_endpoints,772
+elbe_mtt_950,exceptions,17
+elbe_mtt_950,hold_slack_ns,0.010027
+elbe_mtt_950,max_delays_ns,6.052
+elbe_mtt_950,period_ns,1.052
+elbe_mtt_950,setup_slack_ns,-0.043023
+elbe_mtt_950,synth_cells,39859
+elbe_mtt_950,timed_endpoints,47346
+elbe_mtt_950,wire_length_um,469055
 elbe_mtt_eco,bench_hit_latency_cycles,10
 elbe_mtt_eco,bench_lookups_per_cycle,1
 elbe_mtt_eco,cell_area_um2,7998.09

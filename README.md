@@ -61,7 +61,7 @@ The top of the grade has no sign-off yet. Its builds:
 | `a15638e` (input-register floor, SLVT repeaters) | +0.7 / -26.7 ps (request inputs' hold) | ECO hold repair left -26.7 ps; round stopped with `GRT-0116` |
 | `a50c3ed` (floor, RVT repeaters) | -43.2 / -23.6 ps (`miss_ready`) | ECO crashed in buffer removal |
 | `4ba77a4` (same tree, no buffer removal in the ECO) | -43.7 / +10.0 ps after the first round | second round stopped with `GRT-0116` |
-| `dc9c4e2` (same tree, congestion allowed in the ECO's incremental global route) | -43.3 / +10.0 ps at the fourth round's start | reached GDS; its sign-off runs were still running when this was written |
+| `dc9c4e2` (same tree, congestion allowed in the ECO's incremental global route) | -43.3 / +10.0 ps at the fourth round's start | reached GDS; `SIGNOFF FAIL elbe_mtt_950` (26 passed; failed: power, ir, parasitics; open: slack, -43.0 ps) and `SIGNOFF FAIL elbe_mtt` at 850 MHz (27 passed, setup +81.0 ps, hold +10.0 ps; failed: power, ir, parasitics) |
 
 On that final top, run by hand: the floorplan check passes 14 of 14
 (SLVT 1,950 of 47,076 cells, 4.1%; 84 spare clusters, 1.43% of the cell
@@ -254,6 +254,14 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.2, in the order that unblocks most:
 
+- The top's sign-off fails `parasitics`, `power` and `ir` at both grades
+  on five SRAM clock nets that the tree stage names from escaped
+  instance names (`u_pool.g_ram\[1\].u_ram.u_macro_clk`, and the
+  `_clk_lag_N` nets of `sram_clock_lag`): the extraction has no or
+  partial parasitics for them and the power run finds `u_pool.g_ram\[1\].u_ram.u_macro_clk_lag_buffer_0:A`
+  missing. The names must be built without the escapes in
+  `flow/clock_tree.tcl`; not yet done. Every other check of `elbe_mtt`
+  (850 MHz limits) passes, setup +81.0 ps and hold +10.0 ps.
 - The top at the grade misses setup at SS on the `miss_ready` input
   paths into the miss queue's head and pointer registers: -43.7 ps after
   the first ECO round of the build of `4ba77a4` (`signoff/pending`). The
@@ -264,8 +272,7 @@ Release 1.2, in the order that unblocks most:
   and at 850 MHz, the project's checks on the top, `make handoff`, the
   grade's timing models and insertion delay, the top's final pictures
   and the integration figures of release 1.2 wait for a top that reaches
-  sign-off; the build of `dc9c4e2` reached GDS, but its sign-off runs had
-  not ended when this was written.
+  sign-off; the build of `dc9c4e2` reached GDS, and its sign-off runs failed as in the item above.
 - The `miss_ready` input class moves by about 70 ps between builds whose
   placements differ only slightly (+30.1 ps after routing with SLVT
   channel repeaters in the build of `a15638e`, -43.2 ps with RVT ones in
