@@ -18,8 +18,15 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 file mkdir $out/reports $out/logs
 
 # BUFx4 between a terminal and its net
+#
+# The new names keep letters, digits and underscores alone. Names built
+# from an instance inside a generate block (u_pool.g_ram\[1\].u_ram.u_macro)
+# kept its escapes, and sign-off's extraction and power analysis did not
+# find those nets and buffers.
 proc buffer_terminal {terminal net_name buffer_name x y} {
   set block [ord::get_db_block]
+  set net_name [regsub -all {[^A-Za-z0-9_]} $net_name _]
+  set buffer_name [regsub -all {[^A-Za-z0-9_]} $buffer_name _]
   set net [$terminal getNet]
   set new_net [odb::dbNet_create $block $net_name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $buffer_name]

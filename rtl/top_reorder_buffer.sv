@@ -3,9 +3,13 @@
 // head or from the ROB, which is two single-port banks of 128 slots split by
 // slot parity. Slices return their own results in order, so a stream head is
 // chosen for the ROB only when it may hold up other results: while the next
-// slot is missing, or when its FIFO is crowded and its slot is at least four
-// ahead. The chosen head is written in the following cycle unless it has
-// become the next slot. The next two slots are read ahead, and a write that
+// slot is missing, while the next slot's result is present but cannot move
+// (the response register and its spare are full, or a miss waits for room),
+// or when its FIFO is crowded and its slot is at least four ahead. While the
+// next slot's result cannot move, its own head is chosen too, so that every
+// stream keeps draining into the ROB. The chosen head is written in the
+// following cycle unless the response register takes it as the next slot
+// in that cycle. The next two slots are read ahead, and a write that
 // meets a read on its bank waits in that bank's one-entry buffer. A bank's
 // read data is valid only in the cycle after the read, so it is also kept in
 // that bank's read register, which serves it from the cycle after.
@@ -61,6 +65,7 @@ module top_reorder_buffer
   logic                 read_following;
   logic [7:0]           read_slot;
   logic                 starving;
+  logic                 stalled;
 
   logic [WORD_BITS-1:0] bypass_word;
   logic [WORD_BITS-1:0] rob_word;
@@ -110,10 +115,12 @@ module top_reorder_buffer
     assign match[stream] = head_valid[stream] && head_slot[stream] == next_slot;
     assign miss_blocked[stream] = !head_word[stream][44] && miss_enable && !miss_room;
     assign ahead[stream] = (head_slot[stream] - next_slot) >= 8'd4;
-    assign eligible[stream] = head_valid[stream] && !match[stream] && !chosen[stream]
-                              && (starving || (head_crowded[stream] && ahead[stream]))
+    // A head that the response register takes in this cycle is not chosen,
+    // so a chosen head stays at its stream's head until it is written.
+    assign eligible[stream] = head_valid[stream] && !bypass_take[stream] && !chosen[stream]
+                              && (starving || stalled || (head_crowded[stream] && ahead[stream]))
                               && !buffer_valid[head_slot[stream][0]];
-    assign write_go[stream] = chosen[stream] && !match[stream] && !buffer_valid[head_slot[stream][0]];
+    assign write_go[stream] = chosen[stream] && !bypass_take[stream] && !buffer_valid[head_slot[stream][0]];
   end
 
   // result for the next slot
@@ -130,13 +137,15 @@ module top_reorder_buffer
   assign head_present = from_rob || (match != '0);
   assign head_miss = !selected_word[44];
 
-  // Starvation is taken from the cycle before, which keeps the slot compare
-  // off the write arbitration path.
+  // Starvation and a stalled next slot are taken from the cycle before,
+  // which keeps the slot compare off the write arbitration path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       starving <= 1'b0;
+      stalled <= 1'b0;
     end else begin
       starving <= !head_present;
+      stalled <= head_present && !load;
     end
   end
 
