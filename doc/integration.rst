@@ -258,7 +258,8 @@ logic behind the ring port, consumes nothing during a ring reset.
 Scan
 ----
 
-All flip-flops except the reset synchronisers are scan flops, and each
+All flip-flops except the two-flop synchronisers (``reset_sync`` and
+``bit_sync``) are scan flops, and each
 clock gate (``ICGx1_ASAP7_75t_R``) takes its test enable from
 ``scan_en``. Chains do not mix clock domains. A tester shifts at 100 MHz
 on both clocks with ``scan_en`` and ``test_mode`` at 1. ``test_mode``

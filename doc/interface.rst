@@ -73,7 +73,7 @@ The request port can take a lookup in every cycle. ``req_ready`` falls
 while the front end is stalled, which happens when the reorder buffer has
 no free slot or the lookup's slice has no credit left. The reorder buffer
 fills when 256 lookups are in flight, for example while responses are not
-taken.
+taken. At most 260 lookups are accepted and not yet answered.
 
 Each accepted lookup gets one response, and responses leave in request
 order. A hit returns the frame in ``rsp_frame`` with status 00. A miss
@@ -251,7 +251,8 @@ release 1.1, because the pool holds the follow until its registered result
 has been checked.
 
 Only clear and append requests get a reply, a pulse on ``pool_rsp_valid``
-with ``pool_rsp_kind`` naming which. The slice cannot refuse a reply.
+with ``pool_rsp_kind`` naming which. The slice cannot refuse a reply. A
+reply and the credit of its request may come in either order.
 
 Register ring
 -------------
@@ -272,10 +273,13 @@ address   name             kind contents
 0x03      ``DROPS``        core dropped group operations since core reset
                                 (a split insert can count twice)
 0x04      ``FULL_VPN``     core VPN of the insert latched with
-                                ``table_full``
-0x05      ``FULL_REGION``  core ``[11:0]`` region of that insert
+                                ``table_full``, kept until the next latch
+                                or core reset, also while ``full_hold``
+                                holds the flag clear
+0x05      ``FULL_REGION``  core ``[11:0]`` region of that insert, kept as
+                                ``FULL_VPN``, ``[31:12]`` read as 0
 0x06      ``LOOKUPS``      core lookups accepted since core reset
-0x07      ``MISSES``       core miss responses since core reset
+0x07      ``MISSES``       core miss responses taken since core reset
 0x08      ``INSERTS``      core transfers accepted on the insert port since
                                 core reset
 ========= ================ ==== ==============================================

@@ -120,8 +120,8 @@ bits         field       meaning
 ``[31:28]``  reserved    written as zero
 ============ =========== ==================================================
 
-Pointers and occupancy beyond ``length`` are written as zero and are not
-read. A pool pointer is 9 bits. Bit 8 picks the pool SRAM (A or B), and
+Pointers and occupancy beyond ``length`` are not read. The occupancy
+there is zero, and a pointer may still name a released bucket. A pool pointer is 9 bits. Bit 8 picks the pool SRAM (A or B), and
 bits ``[7:0]`` give its row. A pool bucket has the same 256-bit layout as a
 bank bucket. After a core reset the init sweep writes zero to all rows of
 the table SRAMs, and the table starts empty with no chains.
@@ -243,6 +243,7 @@ Each step makes three checks, in this order:
    when that is lower.
 
 A limit of ``L`` allows at most ``L`` moves, and a limit of 0 allows none.
+With a limit of 0 the search does not start.
 A path thus never visits a bucket twice and has at most
 ``MAX_DISPLACEMENTS`` moves. A failed path changes nothing, and placement
 goes on to the chains.
@@ -253,7 +254,7 @@ limit is written, the first step that finds no free slot fails the path if
 the path has as many moves as the new limit or more.
 
 The path is written from its free end backwards. The last victim is
-written into the free slot, then each earlier victim into the slot that
+written into the lowest free slot, then each earlier victim into the slot that
 the later one left. The commit (step 4) writes the new entry into the
 first victim's slot. Each move reads the pair of buckets it touches in one
 bank cycle (they are in different banks) and writes the changed half in
@@ -350,7 +351,8 @@ A miss response also puts the lookup's region and VPN into the miss queue
 (8 entries). The queue feeds the miss port, and misses thus leave in
 response order. A beat is queued as its response enters the response
 register. The miss port is therefore ahead of the response port by at most
-the response held there. A miss response waits while the miss queue is full. When
+the response held there. While ``CONTROL.miss_enable`` is 1, a miss response waits while the miss
+queue is full. When
 ``CONTROL.miss_enable`` is 0 as a miss response leaves the merge, no miss
 beat is sent for it, while beats already queued are still sent.
 
@@ -593,7 +595,8 @@ forwarding register has no reset, so beats for other nodes pass during a
 ring or core reset.
 
 A transaction is two beats in consecutive ring cycles, a header and a data
-beat. The header holds these fields.
+beat. An empty beat (kind 00) has no data beat. The header holds these
+fields.
 
 =========== ========= ====================================================
 bits        field     values
@@ -626,7 +629,9 @@ into a held-data register and sent to the core by a request/acknowledge
 toggle handshake, and the flag is cleared. Back-to-back writes therefore
 end with the last value in the core. A core reset, seen in the ring
 domain, sets the flag again, and so does the end of a ring reset. This is
-how the replay happens. After a ring reset the node waits four ring cycles
+how the replay happens. A ``CONTROL`` write acts in the core within 10
+ring cycles of its data beat, and a read of a core register returns
+values at most 10 ring cycles old. After a ring reset the node waits four ring cycles
 before it starts a transfer.
 
 Status and counters cross the other way by the same scheme. The core sends
@@ -660,7 +665,8 @@ answer "unavailable" until the next snapshot arrives.
 Test
 ----
 
-All flip-flops except the reset synchronisers are scan flip-flops. Chains
+All flip-flops except the two-flop synchronisers (``reset_sync`` and
+``bit_sync``) are scan flip-flops. Chains
 do not mix clock domains. There are four chains in each slice, three in
 the top's core domain and one in the ring domain, 20 at the top ports. At
 the top ports, ``scan_in[3:0]`` carry ``u_slice0`` chains 0 to 3, and so
