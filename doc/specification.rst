@@ -310,15 +310,22 @@ takes results from five streams, the four slices and the pool. Each stream
 has a FIFO in the top, sized for all the lookups that the stream can have
 in flight, so a slice sees no back-pressure.
 
-Each cycle the merge takes the result for the ROB head, if one is waiting,
-straight to the response register. A stream head that is not for the ROB
-head is written into the ROB only when it may hold up other results. That
-is the case while the ROB head's result is missing, or when its FIFO is
-half full and it is at least four slots ahead of the head. A pool result
-always counts as such. Writing every other result at once would take the
-bank cycles that the in-order reads need, and with that scheme the ROB
-filled up at 0.92 to 0.95 lookups per cycle. The next two slots are read
+Each cycle the merge takes the result for the ROB head, if one is waiting
+and can move, straight to the response register. A stream head that is not
+for the ROB head is written into the ROB only when it may hold up other
+results. That is the case while the ROB head's result is missing, or when
+its FIFO is half full and it is at least four slots ahead of the head. A
+pool result always counts as such. Writing every other result at once would
+take the bank cycles that the in-order reads need, and with that scheme the
+ROB filled up at 0.92 to 0.95 lookups per cycle. The next two slots are read
 ahead from the banks.
+
+The ROB head's result cannot move while the spare register is full, or
+while it is a miss and the miss queue has no room. Every stream head, the
+ROB head's own result included, is then written into its ROB slot, one a
+cycle. The streams and the pool's result FIFO thus keep draining while the
+response port is held, and the pool goes on serving the slices' inserts.
+The front end then stalls only when 256 lookups are in flight.
 
 Reorder buffer
 ^^^^^^^^^^^^^^
@@ -341,7 +348,8 @@ Responses and misses
 
 Responses leave in request order. The response register has a spare
 register behind it, which takes the next result while ``rsp_ready`` holds
-the response. The merge stops only while the spare is full. ``rsp_ready``
+the response. The response register stops taking results only while the
+spare is full, and results then go on into the ROB. ``rsp_ready``
 arrives 590 ps into the cycle, and with this arrangement it drives the two
 registers alone, not the stream pops or their clock gates. With
 ``rsp_ready`` held high the spare stays empty and the latency is
@@ -351,10 +359,11 @@ A miss response also puts the lookup's region and VPN into the miss queue
 (8 entries). The queue feeds the miss port, and misses thus leave in
 response order. A beat is queued as its response enters the response
 register. The miss port is therefore ahead of the response port by at most
-the response held there. While ``CONTROL.miss_enable`` is 1, a miss response waits while the miss
-queue is full. When
-``CONTROL.miss_enable`` is 0 as a miss response leaves the merge, no miss
-beat is sent for it, while beats already queued are still sent.
+the response held there. While ``CONTROL.miss_enable`` is 1, a miss
+response waits while the miss queue is full, and later results go on into
+the ROB. When ``CONTROL.miss_enable`` is 0 as a miss response leaves the
+merge, no miss beat is sent for it, while beats already queued are still
+sent.
 
 A miss passes two staging registers, which undo the two stages of the hash,
 before it is queued. The eight entries count both of them, so the room
@@ -565,8 +574,11 @@ at 100 MHz with ``scan_en`` at 1.
 Each reset input is sampled by a two-flop synchroniser in its clock
 domain, and both assertion and release are synchronous. When the
 synchronised core reset asserts, ``req_ready`` and ``ins_ready`` fall at
-that clock edge, and the logic behind them is reset one cycle later. A
-transfer accepted on the edge before is discarded by the reset along with
+that clock edge, and the logic behind them is reset one cycle later. They
+stay at 0 until the logic reset has ended, also when the pin was low at a
+single clock edge, and then until the sweep and the replay have finished.
+No width of the reset pulse is required. A transfer accepted on the edge
+before is discarded by the reset along with
 the other lookups in flight, and no response is given for it. Both clocks
 must run while their reset is asserted. For scan test, ``test_mode``
 routes the reset inputs past the synchronisers.
