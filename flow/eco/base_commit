@@ -1,0 +1,1 @@
+377f70e
