@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 repair_clock_nets
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_args
 
 # Hold repair gets the kit's delay cells back, because every SRAM input
 # needs 50 ps of hold at each corner. The platform bars them with the other

@@ -64,7 +64,7 @@ repair_electrical -slew_margin $route_slew_margin
 if {[llength $port_nets]} {
   unset_dont_touch $port_nets
 }
-repair_timing -setup -setup_margin [expr {$setup_margin / 2}] -skip_last_gasp
+repair_timing -setup -setup_margin [expr {$setup_margin / 2}] -skip_last_gasp {*}$setup_repair_args
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_loss -max_buffer_percent 40
 set_dont_use $dont_use_cells

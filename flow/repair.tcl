@@ -22,7 +22,7 @@ repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 
 # setup only, with a margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_args
 # supplies of the new cells
 global_connect
 write_db $out/3_3_repair.odb

@@ -124,6 +124,7 @@ set clock_leaf_reach 30
 set place_density 0.62
 set port_buffers 0
 set setup_margin 50
+set setup_repair_args {}
 # Hold keeps a margin, since inside a block it reads a few ps worse in
 # flat timing than alone.
 set hold_margin 10
