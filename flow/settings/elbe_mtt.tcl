@@ -202,11 +202,10 @@ set clock_leaf_reach 80
 set place_density 0.62
 set port_buffers 1
 set setup_margin 50
-# The setup repairs at placement, after the tree and at global route
-# remove no buffers.
-# Buffer removal took out an input's channel repeater, whose port net is
-# held dont_touch, and stopped the run (ODB-0373 on ins_valid).
-set setup_repair_args {-skip_buffer_removal}
+# The setup repairs at placement, after the tree and at global route clone
+# no gates. Cloning copied an input's channel repeater onto its port net,
+# which is held dont_touch, and stopped the run (ODB-0373 on ins_valid).
+set setup_repair_args {-skip_gate_cloning}
 # Hold keeps a margin, since inside a block it reads a few ps worse in
 # flat timing than alone.
 set hold_margin 10

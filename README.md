@@ -352,6 +352,24 @@ grade's slice (build of `4ba77a4`) and its top, not signed off (build of
 Releases are named by commit. The repository holds no tags; an earlier
 version of this file called release 1.0 "tagged `v1.0`", which was wrong.
 
+Releases 1.0 and 1.1 have two faults that the RTL of `3b895ad` mends for
+release 1.2, each with a test in the bench:
+
+- A core reset pulse that is low at a single rising clock edge opens
+  `req_ready` and `ins_ready` again for one cycle, two edges after the
+  pulse and before the init sweep. A lookup taken then gets no response,
+  so every later response is matched to the wrong request, and an
+  insert taken then is lost. Pulses over two or more edges are handled
+  as specified. Keep `rst_n` low for at least two clock cycles with
+  these releases.
+- While `rsp_ready` is held low, or a miss waits for room in the miss
+  queue, results stop entering the reorder buffer behind the held one.
+  The pool's result FIFO then fills and the pool stops serving the
+  slices, so an insert that needs a pool bucket can take effect later
+  than the visibility bound of 32,768 cycles, and lookups see the old
+  frame. With responses held from the start, `req_ready` falls for good
+  after 66 to 101 lookups instead of 256.
+
 Release 1.0 is commit `8b9f0e3`. Its `RECORD=1 make signoff` from a clean
 checkout gives `SIGNOFF PASS` on `mtt_slice` (28 checks) and on
 `elbe_mtt` (30 checks), with the project's own checks passing, and
@@ -397,8 +415,11 @@ lengths and views of 1.1.
 To rebuild the base alone: `git checkout 377f70e` (the commit in
 `flow/eco/base_commit` of `10258a9`), copy the lock in, `RECORD=1 make
 signoff`. To rebuild release 1.1: `git checkout 10258a9`, copy the lock
-in beside the checkout and run `RECORD=1 make signoff` there (main no
-longer holds the change machinery). It extracts the base into `build/base` with `git archive`,
+in beside the checkout and run `RECORD=1 make signoff` there. The change
+machinery (`flow/eco_change.py`, `flow/eco/`, `signoff/elbe_mtt_eco.toml`)
+is kept on main as it stands at `10258a9`, where it runs; no make target
+or CI step on main reads it, since release 1.2 has `STATUS[2]` in its
+RTL. It extracts the base into `build/base` with `git archive`,
 builds it there, links `build/mtt_slice` to the base's slice, makes the
 change on a copy of the base's routed top in `build/elbe_mtt_eco`, and
 signs off the slice and `elbe_mtt_eco` (`signoff/elbe_mtt_eco.toml`,
