@@ -311,6 +311,16 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_JOBS ?= 2
 # The views are judged by the grade's sign-off runs.
 HANDOFF_FOLDERS ?= --signoff-folder mtt_slice=mtt_slice_950 --signoff-folder elbe_mtt=elbe_mtt_950
-.PHONY: handoff
+# constraints for each grade of the layout
+HANDOFF_GRADES := $(foreach grade,950 850,--grade $(grade)=$(PERIOD_$(grade)))
+HANDOFF_ARGS = --build $(HANDOFF_BUILD) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS) $(HANDOFF_GRADES)
+.PHONY: handoff handoff-refusals
 handoff:
-	$(PYTHON_EXE) scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS) $(HANDOFF_FOLDERS)
+	$(PYTHON_EXE) scripts/handoff.py $(HANDOFF_ARGS) $(HANDOFF_FOLDERS)
+
+# The constraints' read-back must refuse the committed SDC, which takes its
+# period from the environment, and the 850 MHz file read as the 950 MHz
+# grade's. It reads the views of a finished make handoff.
+handoff-refusals:
+	! $(PYTHON_EXE) scripts/handoff.py $(HANDOFF_ARGS) --read-sdc mtt_slice.func.950=constraints/mtt_slice.func.sdc
+	! $(PYTHON_EXE) scripts/handoff.py $(HANDOFF_ARGS) --read-sdc mtt_slice.func.950=$(HANDOFF_OUT)/mtt_slice/mtt_slice.func.850.sdc

@@ -21,6 +21,8 @@ ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("mtt_slice", "elbe_mtt")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
+# the specification's 100 MHz scan shift
+SHIFT_PERIOD_PS = 10000
 
 # Warnings STA-1111, 1140 and 1212, which reading the kit's Liberty at
 # several corners gives about the kit's own files, pass when they name the
@@ -41,10 +43,11 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def settings(level):
+def settings(level, period):
     """The level's flow settings that the hand-off needs, read by Tcl as the flow reads them."""
     tcl = tkinter.Tcl()
     tcl.eval("source flow/platform.tcl")
+    tcl.setvar("core_period", period)
     tcl.eval(f"source flow/settings/{level}.tcl")
     found = {name: list(tcl.splitlist(tcl.getvar(name))) if tcl.eval(f"info exists {name}") == "1" else []
              for name in ("route_layers", "block_masters", "block_places", "grid_straps")}
@@ -111,8 +114,9 @@ def log_faults(text):
 
 
 class Handoff:
-    def __init__(self, build, out, folders, signoff_folders):
+    def __init__(self, build, out, folders, signoff_folders, grades):
         self.build = Path(os.path.abspath(build))
+        self.grades = grades
         # build and sign-off folder of each level, its own name unless given
         self.folders = {level: folders.get(level, level) for level in LEVELS}
         self.signoff_folders = {level: signoff_folders.get(level, self.folders[level]) for level in LEVELS}
@@ -121,7 +125,13 @@ class Handoff:
         os.chdir(ROOT)
         self.logs = self.out / "logs"
         self.work = self.out / "work"
-        self.settings = {level: settings(level) for level in LEVELS}
+        # The settings derive a few flow figures from the period that the
+        # build was made at.
+        period_file = self.build / "core_period_ps"
+        if not period_file.is_file():
+            raise HandoffError(f"{period_file} is missing: the build gives no period")
+        self.build_period = period_file.read_text().strip()
+        self.settings = {level: settings(level, self.build_period) for level in LEVELS}
         self.parents = {master: level for level in LEVELS for master in self.settings[level]["block_masters"]}
 
     def level_dir(self, level):
@@ -135,22 +145,23 @@ class Handoff:
             return json.load(handle)
 
     # step with its log and run time
-    def run(self, name, command, env=None, log_check=False):
+    def run(self, name, command, env=None, finished=None, unset=()):
         self.logs.mkdir(parents=True, exist_ok=True)
         log = self.logs / f"{name}.log"
         start = time.time()
+        session_env = {key: value for key, value in {**os.environ, **(env or {})}.items() if key not in unset}
         with open(log, "w") as handle:
-            status = subprocess.run(command, cwd=ROOT, env={**os.environ, **(env or {})},
+            status = subprocess.run(command, cwd=ROOT, env=session_env,
                                     stdout=handle, stderr=subprocess.STDOUT).returncode
         seconds = time.time() - start
         text = log.read_text(errors="replace")
         faults = []
         if status:
             faults.append(f"exit status {status}")
-        if log_check:
+        if finished:
             faults.extend(log_faults(text))
-            if "read back complete" not in text:
-                faults.append("the read did not reach its end")
+            if finished not in text:
+                faults.append(f"the session did not reach its end ({finished})")
         print(f"{name}: {seconds:.0f} s, {'failed' if faults else 'done'}", flush=True)
         return {"name": name, "seconds": seconds, "log": log, "faults": faults, "text": text}
 
@@ -189,10 +200,22 @@ class Handoff:
                          f"timing model at {corner} from the final database and build/{self.folders[level]}/6_final.spef,"
                          " with the functional constraints less their port drivers and the scan enable free"
                          + (", the blocks by their own Liberty of that corner" if level_settings["block_masters"] else "")))
-        for mode in MODES:
-            rows.append((f"{level}.{mode}.sdc", self.checkout / "constraints" / f"{level}.{mode}.sdc",
-                         "committed", None, f"constraints of the {mode} mode, constraints/{level}.{mode}.sdc"))
+        for grade, period in self.grades.items():
+            for mode in MODES:
+                name = self.constraints_name(level, mode, grade)
+                rows.append((name, self.work / level / "constraints" / name, "make handoff, scripts/handoff_sdc.tcl",
+                             self.logs / f"{level}_{mode}_{grade}_sdc.log",
+                             f"constraints of the {mode} mode for the {grade} MHz grade: constraints/{level}.{mode}.sdc"
+                             f" read with CORE_PERIOD_PS={period} on the final database, its extraction and the"
+                             " clock tree built, as sign-off reads it, and written by write_sdc with "
+                             + (f"clk at {period} ps" if mode == "func" else
+                                f"the clocks at the shift rate and any bound between them at {period} ps")
+                             + " and each port budget as a number against a register's clock pin"))
         return rows
+
+    @staticmethod
+    def constraints_name(level, mode, grade):
+        return f"{level}.{mode}.{grade}.sdc"
 
     def top_views(self, pool):
         """Views of each level that no other level reads, written as make writes a block's."""
@@ -227,6 +250,38 @@ class Handoff:
                 print(result["text"][-3000:])
                 raise HandoffError(f"{result['name']} failed: {result['log']}")
 
+    def constraints(self, pool):
+        """Each level's SDC at each grade, read on its final database with the hand-off parasitics."""
+        jobs = []
+        # longest sessions first
+        for level in reversed(LEVELS):
+            database = self.build / self.folders[level] / "6_final.odb"
+            if not database.is_file() or database.stat().st_size == 0:
+                raise HandoffError(f"{database} is missing or empty")
+            (self.work / level / "constraints").mkdir(parents=True, exist_ok=True)
+            for grade, period in self.grades.items():
+                for mode in MODES:
+                    written = self.work / level / "constraints" / self.constraints_name(level, mode, grade)
+                    env = {
+                        "LEVEL": level,
+                        "FLOW_OUT": str(self.work / level),
+                        "DATABASE": str(database),
+                        "HANDOFF": str(self.out),
+                        "MODE": mode,
+                        "GRADE": grade,
+                        "CORE_PERIOD_PS": str(period),
+                        "SDC_OUT": str(written),
+                        "COUNTS_OUT": str(written.with_suffix(".counts")),
+                    }
+                    openroad = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/handoff_sdc.tcl"]
+                    jobs.append(pool.submit(self.run, f"{level}_{mode}_{grade}_sdc", openroad, env,
+                                            f"{written.name}: "))
+        for job in jobs:
+            result = job.result()
+            if result["faults"]:
+                print(result["text"][-3000:])
+                raise HandoffError(f"{result['name']} failed: {result['log']}")
+
     def checksums(self, level):
         folder = self.level_dir(level)
         return {name: sha256(folder / name) for name, *_ in self.sources(level) if (folder / name).is_file()}
@@ -235,7 +290,7 @@ class Handoff:
         folder = self.level_dir(level)
         folder.mkdir(parents=True)
         for name, source, *_ in self.sources(level):
-            if level not in self.parents and source.suffix in (".lef", ".lib"):
+            if source.is_relative_to(self.work):
                 continue
             self.copy(source, folder / name)
 
@@ -429,20 +484,38 @@ class Handoff:
             ports.write_text("\n".join(netlist_ports(netlist, level) if netlist.is_file() else []) + "\n")
             openroad = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/handoff_views.tcl"]
             jobs.append(pool.submit(self.run, f"{level}_lef_lib", openroad,
-                                    {"LEVEL": level, "HANDOFF_LEVEL": str(folder), "PORTS": str(ports)}, True))
+                                    {"LEVEL": level, "HANDOFF_LEVEL": str(folder), "PORTS": str(ports)},
+                                    "read back complete"))
             sta = ["sta", "-no_init", "-threads", "1", "-exit", "scripts/handoff_netlist.tcl"]
-            env = {"LEVEL": level, "HANDOFF": str(self.out)}
-            jobs.append(pool.submit(self.run, f"{level}_netlist_spef_func", sta,
-                                    {**env, "CORNERS": " ".join(CORNERS), "PARASITICS": " ".join(CORNERS),
-                                     "MODE": "func"}, True))
-            jobs.append(pool.submit(self.run, f"{level}_netlist_shift", sta,
-                                    {**env, "CORNERS": "SS", "PARASITICS": "", "MODE": "shift"}, True))
+            jobs.append(pool.submit(self.run, f"{level}_netlist_spef", sta,
+                                    {"LEVEL": level, "HANDOFF": str(self.out), "BUILD_PERIOD_PS": self.build_period,
+                                     "CORNERS": " ".join(CORNERS), "PARASITICS": " ".join(CORNERS)},
+                                    "read back complete"))
+            for grade in self.grades:
+                for mode in MODES:
+                    name = self.constraints_name(level, mode, grade)
+                    counts = (self.work / level / "constraints" / name).with_suffix(".counts")
+                    jobs.append(self.read_constraints(pool, level, mode, grade, folder / name, counts))
         jobs.append(pool.submit(self.read_layouts))
         results = []
         for job in jobs:
             result = job.result()
             results.extend(result if isinstance(result, list) else [result])
         return results
+
+    def read_constraints(self, pool, level, mode, grade, sdc, counts=None, step="sdc_read"):
+        """One SDC alone in a plain session without the flow's period, held to its grade."""
+        env = {
+            "LEVEL": level,
+            "HANDOFF": str(self.out),
+            "SDC": str(sdc),
+            "GRADE_PERIOD_PS": str(self.grades[grade]),
+            "CLOCK_PERIOD_PS": str(self.grades[grade] if mode == "func" else SHIFT_PERIOD_PS),
+            "COUNTS": str(counts) if counts else "",
+        }
+        sta = ["sta", "-no_init", "-threads", "1", "-exit", "scripts/handoff_constraints.tcl"]
+        return pool.submit(self.run, f"{level}_{mode}_{grade}_{step}", sta, env, "read back complete",
+                           unset=("CORE_PERIOD_PS",))
 
     def read_layouts(self):
         """Blocks first, so that a parent's GDS is held to each block's own."""
@@ -455,7 +528,7 @@ class Handoff:
             results.append(result)
         return results
 
-    def summary(self, results):
+    def summary(self, results, record=True):
         lines = []
         for result in results:
             verdict = "FAIL" if result["faults"] else "PASS"
@@ -464,7 +537,8 @@ class Handoff:
             lines.append(f"{verdict} {result['name']} ({result['seconds']:.0f} s, {os.path.relpath(result['log'], self.out)})")
             lines.extend(f"    {line}" for line in detail)
             lines.extend(f"    {fault}" for fault in result["faults"][:20])
-        (self.out / "readback.txt").write_text("\n".join(lines) + "\n")
+        if record:
+            (self.out / "readback.txt").write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
         return all(not result["faults"] for result in results)
 
@@ -491,16 +565,35 @@ def main():
                         help="a level's build and sign-off folder under another name")
     parser.add_argument("--signoff-folder", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="a level's sign-off folder under build/signoff, such as elbe_mtt=elbe_mtt_950")
+    parser.add_argument("--grade", action="append", default=[], metavar="GRADE=PERIOD_PS", required=True,
+                        help="a speed grade by its frequency in MHz and its core clock period, such as 950=1052")
     parser.add_argument("--read-back-only", action="store_true",
                         help="read back the views already in the hand-off folder, writing only the logs")
+    parser.add_argument("--read-sdc", action="append", default=[], metavar="LEVEL.MODE.GRADE=FILE",
+                        help="read back only this SDC as that level's hand-off constraints, against the views"
+                             " in the hand-off folder")
     arguments = parser.parse_args()
     folders = dict(entry.split("=", 1) for entry in arguments.folder)
     signoff_folders = dict(entry.split("=", 1) for entry in arguments.signoff_folder)
+    grades = {grade: int(period) for grade, period in (entry.split("=", 1) for entry in arguments.grade)}
     unknown = sorted((set(folders) | set(signoff_folders)) - set(LEVELS))
     if unknown:
         parser.error(f"no level {' '.join(unknown)}")
-    handoff = Handoff(arguments.build, arguments.out, folders, signoff_folders)
+    checks = []
+    for entry in arguments.read_sdc:
+        key, sdc = entry.split("=", 1)
+        level, mode, grade = (key.split(".") + ["", "", ""])[:3]
+        if level not in LEVELS or mode not in MODES or grade not in grades:
+            parser.error(f"no level, mode or grade {key}")
+        checks.append((level, mode, grade, Path(os.path.abspath(sdc))))
+    handoff = Handoff(arguments.build, arguments.out, folders, signoff_folders, grades)
     start = time.time()
+
+    if checks:
+        with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            jobs = [handoff.read_constraints(pool, *check, step="sdc_check") for check in checks]
+            results = [job.result() for job in jobs]
+        sys.exit(0 if handoff.summary(results, record=False) else 1)
 
     try:
         with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -514,9 +607,10 @@ def main():
                 print(f"collect: {time.time() - start:.0f} s", flush=True)
                 stamp = time.time()
                 handoff.top_views(pool)
+                handoff.constraints(pool)
                 for level in LEVELS:
                     for name, source, *_ in handoff.sources(level):
-                        if level not in handoff.parents and source.suffix in (".lef", ".lib"):
+                        if source.is_relative_to(handoff.work):
                             handoff.copy(source, handoff.level_dir(level) / name)
                 print(f"views: {time.time() - stamp:.0f} s", flush=True)
             stamp = time.time()

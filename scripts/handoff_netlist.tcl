@@ -1,10 +1,10 @@
-# Read-back of a level's hand-off netlist, parasitics and constraints
+# Read-back of a level's hand-off netlist and parasitics
 source flow/platform.tcl
+set core_period $::env(BUILD_PERIOD_PS)
 source flow/settings/$::env(LEVEL).tcl
 set handoff $::env(HANDOFF)
 set corners $::env(CORNERS)
 set parasitics $::env(PARASITICS)
-set mode $::env(MODE)
 set folder $handoff/$design
 
 define_corners {*}$corners
@@ -52,18 +52,6 @@ foreach corner $parasitics {
   set others [lsearch -all -inline -not -glob $unloaded spare_*]
   puts "${design}_$corner.spef: every loaded net annotated; [llength $unloaded] drivers reach no load,\
     [expr {[llength $unloaded] - [llength $others]}] of them spare cells' (others: [llength $others], [lrange $others 0 5])"
-}
-
-# constraints, read on the built tree
-if {$mode ne ""} {
-  set ::clock_tree_built 1
-  read_sdc $folder/$design.$mode.sdc
-  set_propagated_clock [all_clocks]
-  set clocks [lmap clock [all_clocks] { get_name $clock }]
-  if {![llength $clocks]} {
-    error "$design.$mode.sdc defines no clock"
-  }
-  puts "$design.$mode.sdc: clocks $clocks"
 }
 
 puts "read back complete"
