@@ -370,9 +370,33 @@ parasitics          ``LEVEL_SS.spef`` and TT, FF    SS, TT, FF       the sign-of
 abstract            ``LEVEL.lef``                   n/a              final database
 timing model        ``LEVEL_SS.lib`` and TT, FF     SS, TT, FF       final database and its extraction,
                                                                      functional constraints
-constraints         ``LEVEL.func.sdc``,             func, shift      the committed SDC
-                    ``LEVEL.shift.sdc``
+constraints         ``LEVEL.func.950.sdc``,         func, shift      the committed SDC at 1.052 ns on the
+                    ``LEVEL.shift.950.sdc``                          final database, its extraction and
+                                                                     the built tree, by ``write_sdc``
+constraints         ``LEVEL.func.850.sdc``,         func, shift      the same at 1.176 ns
+                    ``LEVEL.shift.850.sdc``
 =================== =============================== ================ =====================================
+
+The layout is signed off at both speed grades, so the constraints come
+in one set for each. ``LEVEL.MODE.950.sdc`` is for the 950 MHz grade
+(``clk`` at 1.052 ns) and ``LEVEL.MODE.850.sdc`` for the 850 MHz part
+(1.176 ns), and the first line of each file names its grade. ``make
+handoff`` reads the committed SDC of each mode with the grade's period on
+the final database, its extraction and the built clock tree, as sign-off
+does, and writes it out with ``write_sdc``. Every figure in the files is
+a number in ps and fF. Each port budget counts from the clock pin of the
+register nearest the mean clock arrival over SS, TT and FF
+(``-reference_pin``), where sign-off picks that register at each corner
+on its own, and the clocks are propagated. The files therefore load in a
+plain OpenSTA session with the netlist and Liberty (at the top, with the
+slice's Liberty as well), without the flow's environment or the sign-off
+tool's procedures. In the shift mode both clocks run at 10 ns at either
+grade, and the grade sets only the bound between the two clocks, which
+is one functional core period. The read-back loads each file alone and
+fails on any error or warning, on a ``clk`` period other than the
+grade's, on a reference pin that the netlist lacks, or where the counts
+of clocks, exceptions, case analysis, derates, drivers, loads and port
+delays differ from those of the committed SDC.
 
 The kit has one extraction rule set, and the three SPEF files are
 therefore one extraction under three names. The SRAM cells in the GDS are

@@ -236,8 +236,9 @@ outcomes are in `runs/grade_950.rst`.
     make handoff
 
 collects the hand-off views of both levels from the same build (GDS,
-netlist, SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, the SDC of
-each mode), as judged by the grade's sign-off runs, with a manifest of sizes, checksums and the commit, and reads
+netlist, SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, and the
+SDC of each mode for each grade, written from the committed SDC on the
+final database so that each loads alone), as judged by the grade's sign-off runs, with a manifest of sizes, checksums and the commit, and reads
 each view back with the tool that takes it; it fails on a view that does
 not read. On the signed-off build of `8b9f0e3` every view of both levels
 read back in 138 s, and on that of `10258a9` (release 1.1) in 159 s; on
