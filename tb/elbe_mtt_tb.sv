@@ -382,7 +382,9 @@ module elbe_mtt_tb;
         fail($sformatf("req_ready %b ins_ready %b while the core is in reset", sampled_req_ready, sampled_ins_ready));
       end
     end
-    if (core_in_reset && !flush_done && cycle >= core_reset_cycle + 5) begin
+    // A reset over a single edge is released before the logic reset acts,
+    // so the flush does not wait for core_in_reset
+    if (!flush_done && cycle >= core_reset_cycle + 5) begin
       flush_core();
       flush_done = 1;
       powered_up = 1;
@@ -393,7 +395,10 @@ module elbe_mtt_tb;
         fail($sformatf("rsp_valid %b miss_valid %b after the core logic was reset", sampled_rsp_valid, sampled_miss_valid));
       end
     end
-    if (core_waiting_open && (sampled_req_ready === 1'b1 || sampled_ins_ready === 1'b1)) begin
+    // The ready outputs fall at the second edge after the pin, when a reset
+    // over one edge has been released already
+    if (core_waiting_open && cycle >= core_reset_cycle + 3 &&
+        (sampled_req_ready === 1'b1 || sampled_ins_ready === 1'b1)) begin
       if (cycle < core_release_cycle + 256) begin
         fail($sformatf("ports opened %0d cycles after the core reset ended, before the init sweep could finish",
                        cycle - core_release_cycle));
@@ -490,11 +495,15 @@ module elbe_mtt_tb;
       end
     end
 
-    // Response port
+    // Response port. Cycles in which the bench holds every response on
+    // purpose do not count towards a stall.
     if (pending.size() == 0 || (rsp_ready && sampled_rsp_valid === 1'b1)) begin
       response_stall = 0;
-    end else if (++response_stall == 8192) begin
-      fail($sformatf("no response for 8192 cycles with %0d lookups outstanding", pending.size()));
+    end else if (response_ready_percent > 0) begin
+      response_stall++;
+      if (response_stall == 8192) begin
+        fail($sformatf("no response for 8192 cycles with %0d lookups outstanding", pending.size()));
+      end
     end
     if (powered_up && rsp_ready && sampled_rsp_valid === 1'b1) begin
       if (pending.size() == 0) begin
@@ -2118,6 +2127,11 @@ module elbe_mtt_tb;
 
   task automatic run_backpressure();
     logic [41:0] keys[$];
+    logic [41:0] pair[$];
+    logic [41:0] held[$];
+    logic [41:0] placed[$];
+    logic [41:0] newcomer;
+    int slice;
 
     for (int i = 0; i < 40; i++) begin
       keys.push_back(key_in_slice(2'(i % 4)));
@@ -2164,6 +2178,70 @@ module elbe_mtt_tb;
     request_idle_percent = 0;
     wait_misses();
     wait_settled(keys);
+
+    // Held responses must not hold up the pool past V. From an empty table,
+    // every slice gets a pair with eight home keys, four keys in a pool
+    // bucket on chain 0 and four on chain 1.
+    core_reset_assert();
+    wait_cycles(24);
+    core_reset_release();
+    wait_ports_open();
+    slice = pick(4);
+    for (int s = 0; s < 4; s++) begin
+      pair_keys(2'(s), 17, pair);
+      foreach (pair[k]) begin
+        held.push_back(pair[k]);
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        insert_key(held[17 * s + k]);
+        placed.push_back(held[17 * s + k]);
+      end
+    end
+    wait_settled(placed);
+
+    // Response register and spare full, then chained lookups in the other
+    // slices, which fill the pool's result FIFO
+    response_ready_percent = 0;
+    lookup_page(page_key(region_of(held[17 * slice]), vpn_of(held[17 * slice], 2'd0)));
+    lookup_page(page_key(region_of(held[17 * slice + 4]), vpn_of(held[17 * slice + 4], 2'd1)));
+    for (int i = 0; i < 8; i++) begin
+      logic [41:0] key;
+      key = held[17 * ((slice + 1 + i % 3) % 4) + 8 + i];
+      lookup_page(page_key(region_of(key), vpn_of(key, 2'(i))));
+    end
+    wait_cycles(500);
+
+    // A chain 1 lookup in this slice, then an insert that needs an append
+    newcomer = held[17 * slice + 16];
+    lookup_page(page_key(region_of(held[17 * slice + 13]), vpn_of(held[17 * slice + 13], 2'd2)));
+    wait_cycles(200);
+    insert_key(newcomer);
+    while (insert_queue.size() > 0 || ins_valid) begin
+      @(negedge clk);
+    end
+
+    // Lookups of the new key at V and more after its insert: the scoreboard
+    // takes only its frames then
+    while (cycle <= last_insert_cycle + VISIBILITY + 50) begin
+      @(negedge clk);
+    end
+    lookup_key(newcomer);
+    wait_cycles(20);
+    response_ready_percent = 100;
+    wait_quiet();
+
+    // With no response taken, lookups are taken until the ROB is full
+    response_ready_percent = 0;
+    stream_start(held);
+    wait_cycles(800);
+    if (pending.size() < 256 || pending.size() > 260) begin
+      fail($sformatf("%0d lookups taken and not answered with responses held, expected 256 to 260", pending.size()));
+    end
+    response_ready_percent = 100;
+    stream_stop();
+    wait_settled(held);
   endtask
 
   task automatic run_ring();
@@ -2423,6 +2501,26 @@ module elbe_mtt_tb;
     wait_misses();
     wait_settled(keys);
     wait_settled(late);
+
+    // Reset pin low at a single clock edge, with lookups and inserts held at
+    // the open ports from the edge before. The table is quiet until then,
+    // because the slices are reset a cycle after the top: with a logic reset
+    // of one cycle, a result leaving a slice then would meet a running top.
+    wait_quiet();
+    stream_start(keys, 25);
+    for (int i = 0; i < 4; i++) begin
+      insert_key(keys[pick(keys.size())], pick(4), 1 + pick(4));
+    end
+    core_reset_assert();
+    core_reset_release(0.2);
+    if (core_release_cycle != core_reset_cycle + 1 || !req_valid || !ins_valid) begin
+      fail("the one-edge core reset did not meet a lookup and an insert held at the ports");
+    end
+    wait_ports_open();
+    wait_cycles(200);
+    stream_stop();
+    wait_misses();
+    wait_settled(keys);
   endtask
 
   task automatic run_ring_reset();
