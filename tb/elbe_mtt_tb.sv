@@ -2402,9 +2402,13 @@ module elbe_mtt_tb;
     logic [41:0] filled[$];
     logic [41:0] spare[$];
     logic [41:0] chained[$];
+    logic [41:0] pair[$];
+    logic [41:0] busy[$];
     logic [1:0] status;
     logic [31:0] value;
     longint lookups_before;
+    int taken_at_edge;
+    int held_at_edge;
 
     // Pool exhausted, then a core reset while chained keys are looked up and
     // their chains cleared. The pool's fail field keeps the refusal through
@@ -2502,10 +2506,8 @@ module elbe_mtt_tb;
     wait_settled(keys);
     wait_settled(late);
 
-    // Reset pin low at a single clock edge, with lookups and inserts held at
-    // the open ports from the edge before. The table is quiet until then,
-    // because the slices are reset a cycle after the top: with a logic reset
-    // of one cycle, a result leaving a slice then would meet a running top.
+    // Reset pin low at a single clock edge from a quiet table, with lookups
+    // and inserts held at the open ports from the edge before
     wait_quiet();
     stream_start(keys, 25);
     for (int i = 0; i < 4; i++) begin
@@ -2521,6 +2523,69 @@ module elbe_mtt_tb;
     stream_stop();
     wait_misses();
     wait_settled(keys);
+
+    // One-edge resets in mid-traffic, with the stream running one cycle
+    // longer before the pulse in each round. Every slice has a bucket pair
+    // with eight home keys and four chained ones, so hits, misses and pool
+    // follows are in flight at the pin edge. In every other pair of rounds,
+    // responses and misses also wait at their ports.
+    for (int s = 0; s < 4; s++) begin
+      pair_keys(2'(s), 12, pair);
+      foreach (pair[k]) begin
+        busy.push_back(pair[k]);
+      end
+    end
+    taken_at_edge = 0;
+    held_at_edge = 0;
+    for (int round = 0; round < 12; round++) begin
+      foreach (busy[i]) begin
+        insert_key(busy[i]);
+      end
+      wait_settled(busy);
+      response_ready_percent = (round / 2) % 2 == 1 ? 70 : 100;
+      miss_ready_percent = response_ready_percent;
+      stream_start(busy, 20);
+      wait_cycles(32 + round);
+
+      // The insert port takes at most one transfer every two cycles, so the
+      // gap puts the pin edge either on an insert transfer or on an insert
+      // held with ins_ready low. Both must occur.
+      for (int i = 0; i < 4; i++) begin
+        insert_key(busy[pick(busy.size())], pick(4), 1 + pick(4));
+      end
+      wait_cycles(round % 4);
+      core_reset_assert();
+      core_reset_release(0.2);
+      if (core_release_cycle != core_reset_cycle + 1 || !req_valid || !ins_valid) begin
+        fail("a one-edge core reset in mid-traffic did not meet a lookup and an insert at the ports");
+      end
+      if (last_insert_cycle == core_release_cycle) begin
+        taken_at_edge++;
+      end else begin
+        held_at_edge++;
+      end
+
+      // Held lookups and inserts go in at the first open edge
+      wait_ports_open();
+      for (int i = 0; i < 4; i++) begin
+        insert_key(busy[pick(busy.size())], pick(4), 1 + pick(4));
+      end
+
+      // More than 256 lookups, so that every ROB slot is used again and a
+      // stale result left in a result FIFO would be taken
+      while (lookups_accepted < 300) begin
+        @(negedge clk);
+      end
+      stream_stop();
+      response_ready_percent = 100;
+      miss_ready_percent = 100;
+      wait_misses();
+    end
+    if (taken_at_edge == 0 || held_at_edge == 0) begin
+      fail($sformatf("inserts taken at %0d one-edge pulses and held at %0d, expected both", taken_at_edge,
+                     held_at_edge));
+    end
+    wait_settled(busy);
   endtask
 
   task automatic run_ring_reset();
