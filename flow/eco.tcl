@@ -23,10 +23,18 @@ report_check_types -max_slew -max_capacitance -violators > $before_report
 report_worst_slack -max -digits 1 >> $before_report
 report_worst_slack -min -digits 1 >> $before_report
 
-# placement before the edits
+# placement and connections before the edits
+# A pin swap keeps the cell and its master and only trades two input nets,
+# so the nets of each pin are kept as well. Without them a round whose only
+# change was a swap wrote its database with the old wires, and sign-off
+# found two nets open at the top (build of a0876a0).
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  set pins [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] $pins]
 }
 
 # Fillers leave before the repairs, whose own legalisation otherwise
@@ -287,13 +295,67 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_setup_loss -max_buffer_percent 5
 set_dont_use $dont_use_cells
 
-# new and resized cells legalised
+# Clock leaf buffers stand beside their registers. The tree builder's
+# H-tree for the 175 snapshot registers behind one clock gate left its
+# leaf buffers near the gate, up to 56 um from their registers' centre, and
+# their M2 and M3 wires reached the clock pins at 67 ps at TT against a
+# limit of 60 (build of a0876a0). A leaf buffer whose registers' centre is
+# farther than 30 um is moved there, and legalisation and the routing of
+# the changed cells' nets follow as for the repairs. In that build this
+# takes 11 of the top's leaves and none of the slice's, whose farthest
+# centre with two registers or more lies 23.4 um away.
+set leaf_reach 30
+set leaves_moved {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [$iterm getInst]
+    } else {
+      incr other
+    }
+  }
+  if {$other || [llength $sinks] < 2} continue
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$inst getLocation] x y
+  set distance [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / [$block getDbUnitsPerMicron]}]
+  if {$distance <= $leaf_reach} continue
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  lappend leaves_moved [$inst getName]
+  puts [format "ECO: clock leaf %s moved %.1f um to its %d registers" [$inst getName] $distance [llength $sinks]]
+}
+
+# new, resized, rewired and moved cells legalised
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  lassign [dict get $before $name] master location status pins
+  set now [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  if {$master ne [[$inst getMaster] getName] || $pins ne $now || [$inst getName] in $leaves_moved} {
     lappend changed $inst
   }
 }
@@ -311,7 +373,7 @@ legalise
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location status
+    lassign [dict get $before $name] master location status pins
     if {[$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
       $inst setPlacementStatus PLACED
     }
