@@ -45,6 +45,21 @@ of release 1.1. For the chip it changes these things.
   ports' handshakes and the miss port's cycle timing are unchanged; the
   miss outputs now come straight from a register at the spine's east
   edge.
+- Core reset. A pulse of ``rst_n`` that is low at a single clock edge
+  now resets the block as a longer one does, and ``req_ready`` and
+  ``ins_ready`` stay at 0 from the edge after it until the sweep and the
+  replay end. In releases 1.0 and 1.1 such a pulse opened both ports for
+  one cycle before the sweep and lost the transfer taken then; keep
+  ``rst_n`` low for at least two cycles with them. The logic reset is
+  released one cycle later than before.
+- Held responses. While ``rsp_ready`` is held low, or a miss waits for
+  room in the miss queue, later results still go into the reorder
+  buffer, so the pool goes on serving inserts and the visibility bound
+  holds, and ``req_ready`` falls only when 256 lookups are in flight. In
+  releases 1.0 and 1.1 it fell after 66 to 101 lookups, and an insert
+  that needed a pool bucket could take effect later than the bound.
+- Constraints. The hand-off SDC files name their grade and load alone
+  (section Views).
 - Timing views. The grade will have its own Liberty views at SS, TT and
   FF (``elbe_mtt_SS.lib`` and so on, made from the grade's final
   database and its extraction), which ``make handoff`` collects once the

@@ -86,9 +86,9 @@ if [ "$top_failed" -ne 0 ]; then
 fi
 
 # the top's sign-off at both grades
-signoff_level elbe_mtt_950 8 "${slice_files[@]}" &
+signoff_level elbe_mtt_950 8 "${slice_files[@]}" -D slice_report=build/signoff/mtt_slice_950/report.json &
 top_signoff=$!
-signoff_level elbe_mtt 6 "${slice_files[@]}" &
+signoff_level elbe_mtt 6 "${slice_files[@]}" -D slice_report=build/signoff/mtt_slice/report.json &
 top_signoff_850=$!
 wait $top_signoff
 tally signoff-elbe_mtt_950 $?

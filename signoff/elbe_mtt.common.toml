@@ -12,6 +12,10 @@ slice_gds = ""
 slice_lib_slow = ""
 slice_lib_typical = ""
 slice_lib_fast = ""
+# The slice's own sign-off run at the same grade, whose power each slice
+# counts with. Left empty, the latest full run on the slice's GDS serves,
+# which after make signoff was the 850 MHz run (36.4 mW, not 40.6).
+slice_report = ""
 
 # kit SRAMs, the slice's two kinds too, and the hardened slice
 [[macro]]
@@ -35,6 +39,7 @@ name = "mtt_slice"
 lef = "$slice_lef"
 gds = "$slice_gds"
 lib = { slow = "$slice_lib_slow", typical = "$slice_lib_typical", fast = "$slice_lib_fast" }
+report = "$slice_report"
 
 # Scan is stitched after global placement and tested by its own shift
 # simulation, so function runs hold the shift enable low.
