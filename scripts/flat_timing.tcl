@@ -4,6 +4,7 @@ set top_run $::env(TOP_RUN)
 set slice_run $::env(SLICE_RUN)
 set report $::env(REPORT)
 set ::env(LEVEL) elbe_mtt
+set core_period $::env(CORE_PERIOD_PS)
 source flow/platform.tcl
 source flow/settings/elbe_mtt.tcl
 set slice_macros {fakeram_256x128 fakeram7_256x32}

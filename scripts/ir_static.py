@@ -7,6 +7,7 @@ import os
 import re
 import struct
 import sys
+import tomllib
 import zlib
 
 from settings import config_name, limits, open_stage
