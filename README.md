@@ -24,7 +24,7 @@ between the slices.
 |---|---|---|---|
 | 1.0 | `8b9f0e3` | 850 MHz | signed off at both levels (`runs/top_eco_closure.rst`) |
 | 1.1 | `10258a9` (base `377f70e`) | 850 MHz | signed off at both levels; spare cells and `STATUS[2]` `pool_exhausted` made on metal (`runs/release_11.rst`) |
-| 1.2 | not yet (main) | 950 MHz | the slice is signed off at 950 MHz; the top is not: no sign-off yet; after its first ECO round, setup at SS misses by 43.7 ps on the `miss_ready` input paths (`signoff/pending`) |
+| 1.2 | not yet (main) | 950 MHz | the slice is signed off at 950 and 850 MHz; the top is not: in the build of `a0876a0` it meets setup (+6.8 ps) and hold (+10.0 ps) at the grade, and fails on two open nets and a clock slew at TT (see below) |
 
 Release 1.2 is the 950 MHz speed grade (core clock 1.052 ns) at the same
 outlines, pins and bumps, built anew from the RTL with `STATUS[2]` in
@@ -47,11 +47,16 @@ the RTL and its own timing models. Main holds it so far as follows
   than 5 ps before the mean.
 - A pin check that holds both levels' placed pins, die and bump map to
   release 1.1's (`scripts/check_pins.py`).
+- The mends of two faults that releases 1.0 and 1.1 have (Release
+  notes): a core reset pulse over one clock edge, and results held
+  behind a held response (`3b895ad`, `a093037`), each with bench tests
+  (`runs/reset_merge_build.rst`).
+- Hand-off SDC files for each grade that load on their own
+  (`LEVEL.MODE.950.sdc`, `LEVEL.MODE.850.sdc`).
 
-The slice signs off at both grades in three builds in a row (`7508fdc`,
-`a15638e`, `a50c3ed`): `SIGNOFF PASS mtt_slice_950` (28 checks, setup
-+12.0 ps, hold +5.3 ps) and `SIGNOFF PASS mtt_slice` (+81.3 ps at
-1.176 ns).
+The slice signs off at both grades in every build since `7508fdc`:
+`SIGNOFF PASS mtt_slice_950` (28 checks, setup +12.0 ps, hold +5.3 ps)
+and `SIGNOFF PASS mtt_slice` (+81.3 ps at 1.176 ns).
 
 The top of the grade has no sign-off yet. Its builds:
 
@@ -62,18 +67,20 @@ The top of the grade has no sign-off yet. Its builds:
 | `a50c3ed` (floor, RVT repeaters) | -43.2 / -23.6 ps (`miss_ready`) | ECO crashed in buffer removal |
 | `4ba77a4` (same tree, no buffer removal in the ECO) | -43.7 / +10.0 ps after the first round | second round stopped with `GRT-0116` |
 | `dc9c4e2` (same tree, congestion allowed in the ECO's incremental global route) | -43.3 / +10.0 ps at the fourth round's start | reached GDS; `SIGNOFF FAIL elbe_mtt_950` (26 passed; failed: power, ir, parasitics; open: slack, -43.0 ps) and `SIGNOFF FAIL elbe_mtt` at 850 MHz (27 passed, setup +81.0 ps, hold +10.0 ps; failed: power, ir, parasitics) |
+| `a0876a0` (reset and merge mends, plain names for the SRAM clock buffers, no gate cloning in the top's repairs) | +6.8 / +10.0 ps at the fourth round's start | `RECORD=1 make signoff` from a clean clone: `SIGNOFF FAIL elbe_mtt_950` (25 passed; failed: routing, lvs, parasitics on two open nets; clocks, 62.8 ps of clock slew at TT against 60; slack, only for the pending row that nothing failed under any more) and `SIGNOFF FAIL elbe_mtt` (26 passed, setup +130.8 ps, hold +10.0 ps; failed: routing, lvs, parasitics, clocks); floorplan, spares, pins and scan checks pass, flat timing fails hold (-16.2 ps at SS) |
 
-On that final top, run by hand: the floorplan check passes 14 of 14
-(SLVT 1,950 of 47,076 cells, 4.1%; 84 spare clusters, 1.43% of the cell
-area; channels 8.616 um, repeaters alone), and the pin check passes on
-both levels (315 ports and 35 bumps at the top, 400 ports in the slice,
-as in release 1.1). The slice's floorplan check on its final database
-passes 12 of 12 (SLVT 2.5%, 36 clusters, 1.34%).
+On the final top of `a0876a0` the floorplan check passes (SLVT 1,776 of
+47,424 cells, 3.7%; 87 spare clusters, 1.50% of the cell area; channels
+8.616 um, repeaters alone), the pin check passes on both levels (315
+ports and 35 bumps at the top, 400 ports in the slice, as in release
+1.1), and the scan shift passes through all 20 chains
+(`runs/reset_merge_build.rst`).
 
 The tables below give releases 1.1 and 1.0; the grade's slice figures
-are above. The
-release 1.0 rebuild from its commit now meets release 1.1's bench in the
-lock, so its `lock` check fails on `tb/elbe_mtt_tb.sv`.
+are above. The lock beside the checkout no longer holds the bench's own
+files (`tb/elbe_mtt_tb.sv`, `tb/elbe_mtt_tb_pkg.sv`), only the SRAM
+models and the hash vectors. Rebuilds of releases 1.0 and 1.1 against the
+present lock have not been run.
 
 ## Targets and results
 
@@ -255,44 +262,40 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.2, in the order that unblocks most:
 
-- The top's sign-off fails `parasitics`, `power` and `ir` at both grades
-  on five SRAM clock nets that the tree stage names from escaped
-  instance names (`u_pool.g_ram\[1\].u_ram.u_macro_clk`, and the
-  `_clk_lag_N` nets of `sram_clock_lag`): the extraction has no or
-  partial parasitics for them and the power run finds `u_pool.g_ram\[1\].u_ram.u_macro_clk_lag_buffer_0:A`
-  missing. The names must be built without the escapes in
-  `flow/clock_tree.tcl`; not yet done. Every other check of `elbe_mtt`
-  (850 MHz limits) passes, setup +81.0 ps and hold +10.0 ps.
-- The top at the grade misses setup at SS on the `miss_ready` input
-  paths into the miss queue's head and pointer registers: -43.7 ps after
-  the first ECO round of the build of `4ba77a4` (`signoff/pending`). The
-  ECO's resizer cannot rebuffer that wire (`RSZ-0075`). Three attempts
-  did not close it: the miss head register at the spine's east edge with
-  planned repeaters (G1), the input-register floor, and SLVT channel
-  repeaters (withdrawn for hold at SS). The top's sign-off at the grade
-  and at 850 MHz, the project's checks on the top, `make handoff`, the
-  grade's timing models and insertion delay, the top's final pictures
-  and the integration figures of release 1.2 wait for a top that reaches
-  sign-off; the build of `dc9c4e2` reached GDS, and its sign-off runs failed as in the item above.
-- The `miss_ready` input class moves by about 70 ps between builds whose
-  placements differ only slightly (+30.1 ps after routing with SLVT
-  channel repeaters in the build of `a15638e`, -43.2 ps with RVT ones in
-  that of `a50c3ed`): the placement buffer after the east repeater drives
-  the 100 um wire to the miss queue, and its register's clock moves after
-  the tree stage balanced it. A planned second repeater on that wire, or
-  the miss queue's pop logic at the east edge, has not been tried.
+- The top of `a0876a0` fails sign-off at both grades on two open nets
+  (`_00063_`, `_29410_`: cells whose inputs the ECO's setup repair
+  swapped kept their old wires) and on the clock slew at TT (62.8 ps
+  against 60 on 7 snapshot registers, whose H-tree leaf stood 56 um
+  away). `c7586b0` makes the ECO reroute the nets of swapped pins and
+  move clock leaf buffers that stand more than 30 um from their
+  registers' centre. A build with it was started and is not part of
+  this record unless a section for it stands in
+  `runs/reset_merge_build.rst`.
+- Flat timing across the hierarchy fails hold in every session of that
+  build: -16.2 ps at SS on the slices' pool request outputs into the
+  pool's queues (`u_slice0/u_pool_port.pool_req_tag[21]` into
+  `u_pool.g_port[0].u_port.u_queue.g_entry[2]`), -0.0 ps at TT and
+  -0.5 ps at FF. The top's sign-off on the slice's timing views reads
+  +11.7 ps on the same endpoint; the cause of the difference is not
+  traced. Before `6728dbc` the flat timing script stopped at its start
+  at the top, so no earlier build of the grade has this figure.
+- `make handoff` has not run on a build of the grade whose top signs
+  off. The hand-off SDC writer and its read-back were run on the
+  slice's final database of the build of `8fff820` and on the top's
+  tree database only. There are no grade timing models or insertion
+  delay in the integration notes yet.
+- The `miss_ready` input class, which missed by about 43 ps in earlier
+  builds, met in `a0876a0` after the first ECO round's Vt swaps. It
+  moved by about 70 ps between builds before, so it may miss again.
 - With SLVT channel repeaters the ECO's hold repair mended the request
   inputs' hold into the lookup skid by resizing alone and left -26.7 ps
   (121 buffers and +10.0 ps in the build before), and that round's global
   route then stopped with `GRT-0116` after `GRT-0304` on 34 nets. The
   cause in the resizer is not known; the repeaters are RVT again.
-- In the ECO rounds the extraction names the SRAM clock-lag buffers'
-  nets with their escaped brackets (`u_pool.g_ram\[1\]...`) and OpenSTA
-  does not find them (`STA-1650`), so those clock nets have no extracted
-  wire in the ECO's own timing. Sign-off extracts on its own.
-- `make signoff` of the release has not run from a clean checkout in one
-  run: the build of `4ba77a4` took every stage before the ECO from the
-  build of `a50c3ed`, whose inputs it did not change.
+- `make signoff` of the release has not run in one go from a clean
+  checkout at one commit: the build of `a0876a0` started at `3b895ad`
+  and took the later flow and bench commits in the same build folder,
+  where the content stamps rebuilt every stage of both levels.
 - Release 1.1's clock insertion delay was never recorded and its build
   is not on this machine, so the integration notes give the grade's
   alone.
@@ -300,10 +303,17 @@ Release 1.2, in the order that unblocks most:
   lookups queued behind each other on one slice come out up to 33 cycles
   later than in release 1.1 (the bench's `ring` run; `full` took 4,321
   cycles against 4,132). Chained lookups have no latency target.
+- The bench's check for a missing response does not count cycles in
+  which the bench holds every response at 0% (added with the
+  held-response test, which holds them for V + 50 cycles), so a stall
+  that spans such a window is counted only over the rest. The
+  held-response test sees the pool stop only through the ports, and a
+  mid-traffic one-edge reset finds the slices' reset fault at 8 of 12
+  pulse offsets.
 - A mutant draw with another seed than sign-off's (seed 2, run by hand)
   left a survivor in the slice's insert engine (`target_chain`,
   `rtl/slice_insert_engine.sv` line 538) on the RTL of release 1.1 and of
-  the grade alike: a gap of the locked bench, which cannot change. Of 15
+  the grade alike: a gap of the bench, which no test closes yet. Of 15
   mutants put by hand into the new RTL of G1 and G2, three survive, each
   of which only loads a register that nothing reads in that cycle (the
   miss store's write enable reduced to `halfway`, the pool's `following`
@@ -313,8 +323,7 @@ Release 1.2, in the order that unblocks most:
   anything else.
 - Every input path's capture clock takes the early derate, and the
   reference register the late one, on about 700 ps of the top's
-  insertion delay at SS, which costs the port paths about 70 ps (the
-  slices' insertion now enters the top's tree from views with wires).
+  insertion delay at SS, which costs the port paths about 70 ps.
 
 Release 1.0's items, still open:
 
@@ -347,8 +356,9 @@ off at 950 and 850 MHz, its top is not (see Status and Open items).
 `doc/images/mtt_slice_950_final.png` and `elbe_mtt_950_final.png`
 (routing below M8) and `mtt_slice_950_units.png` and
 `elbe_mtt_950_units.png` (registers by unit, SLVT cells in red) show the
-grade's slice (build of `4ba77a4`) and its top, not signed off (build of
-`dc9c4e2`), drawn by `flow/image.tcl` and `flow/image_place.tcl`.
+grade's slice (build of `4ba77a4`; the slice of `a0876a0` has the same
+figures) and its top, not signed off (build of `a0876a0`), drawn by
+`flow/image.tcl` (with `IMAGE_HEIGHT=500`) and `flow/image_place.tcl`.
 
 Releases are named by commit. The repository holds no tags; an earlier
 version of this file called release 1.0 "tagged `v1.0`", which was wrong.
