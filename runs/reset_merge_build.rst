@@ -189,3 +189,43 @@ The project's checks:
   sign-off on the slice's timing views reads +11.7 ps of hold on the
   same endpoint. The two agree on the data arrival (685.4 ps flat); the
   cause of the 28 ps is not traced.
+
+Build of ``c7586b0``
+--------------------
+
+The ECO rounds and everything after them were built again with the two
+ECO fixes, from a copy of the build of ``a0876a0`` with its content
+stamps (``RECORD=1 make signoff`` in a clone at ``c7586b0``, which took
+``55449d4`` to ``6728dbc`` before its sign-off runs; those change no
+flow stage). The slice's first round now reroutes 335 nets against 91,
+since a load that a new buffer takes over counts as rewired, so the
+slice is a new layout with the same timing views; it signs off as
+before. At the top the first round moved the 11 snapshot leaves
+(30.8 to 55.9 um) and changed 363 cells.
+
+==================== =============== =============== ================
+top at SS, the grade round start     setup (ps)      hold (ps)
+==================== =============== =============== ================
+round 1              -32.3           +1.1
+round 2              -27.8           +7.6
+round 3              +3.9            +9.9
+round 4              +1.2            +9.7
+sign-off             +2.6            +10.0
+==================== =============== =============== ================
+
+``SIGNOFF PASS elbe_mtt_950: 30 passed`` (not applicable: frozen,
+antenna, rebuilt, record), with setup +2.6 ps and hold +10.0 ps. The
+routing, lvs and parasitics checks find no open net, and the clock slew
+check passes. ``SIGNOFF PASS mtt_slice_950`` and ``SIGNOFF PASS
+mtt_slice``, 28 checks each.
+
+The running ``scripts/signoff_all.sh`` was the version of ``c7586b0``,
+so this whole run's power counted each slice at 36.39 mW again (186.1
+mW). ``signoff run signoff/elbe_mtt_950.toml --only power,ir`` with the
+slice's report of the grade, on the same build, passes both at 203.1 mW.
+
+``SIGNOFF PASS elbe_mtt: 30 passed`` against the 850 MHz limits on the
+same layout, with setup +126.6 ps and hold +10.0 ps (181.9 mW, again
+with the slices' 850 MHz figure, which is the right one there).
+``runs/signoff.csv`` holds this run's figures of all four
+configurations.

@@ -1,32 +1,34 @@
 name,figure,value
 elbe_mtt,bench_hit_latency_cycles,10
 elbe_mtt,bench_lookups_per_cycle,1
-elbe_mtt,cell_area_um2,8041.29
+elbe_mtt,cell_area_um2,8093.88
 elbe_mtt,core_area_um2,88288.3
 elbe_mtt,die_area_um2,89605.8
 elbe_mtt,excepted_endpoints,772
 elbe_mtt,exceptions,17
-elbe_mtt,hold_slack_ns,0.010027
+elbe_mtt,hold_slack_ns,0.010043
 elbe_mtt,max_delays_ns,6.176
 elbe_mtt,period_ns,1.176
-elbe_mtt,setup_slack_ns,0.080977
-elbe_mtt,synth_cells,39859
-elbe_mtt,timed_endpoints,47346
-elbe_mtt,wire_length_um,469055
+elbe_mtt,power_mw,181.916
+elbe_mtt,setup_slack_ns,0.126609
+elbe_mtt,synth_cells,39867
+elbe_mtt,timed_endpoints,47374
+elbe_mtt,wire_length_um,475805
 elbe_mtt_950,bench_hit_latency_cycles,10
 elbe_mtt_950,bench_lookups_per_cycle,1
-elbe_mtt_950,cell_area_um2,8041.29
+elbe_mtt_950,cell_area_um2,8093.88
 elbe_mtt_950,core_area_um2,88288.3
 elbe_mtt_950,die_area_um2,89605.8
 elbe_mtt_950,excepted_endpoints,772
 elbe_mtt_950,exceptions,17
-elbe_mtt_950,hold_slack_ns,0.010027
+elbe_mtt_950,hold_slack_ns,0.010043
 elbe_mtt_950,max_delays_ns,6.052
 elbe_mtt_950,period_ns,1.052
-elbe_mtt_950,setup_slack_ns,-0.043023
-elbe_mtt_950,synth_cells,39859
-elbe_mtt_950,timed_endpoints,47346
-elbe_mtt_950,wire_length_um,469055
+elbe_mtt_950,power_mw,186.126
+elbe_mtt_950,setup_slack_ns,0.002609
+elbe_mtt_950,synth_cells,39867
+elbe_mtt_950,timed_endpoints,47374
+elbe_mtt_950,wire_length_um,475805
 elbe_mtt_eco,bench_hit_latency_cycles,10
 elbe_mtt_eco,bench_lookups_per_cycle,1
 elbe_mtt_eco,cell_area_um2,7998.09
@@ -44,29 +46,29 @@ elbe_mtt_eco,timed_endpoints,47067
 elbe_mtt_eco,wire_length_um,492521
 mtt_slice,bench_hit_latency_cycles,10
 mtt_slice,bench_lookups_per_cycle,1
-mtt_slice,cell_area_um2,3576.78
+mtt_slice,cell_area_um2,3576.68
 mtt_slice,core_area_um2,15723.7
 mtt_slice,die_area_um2,16274
 mtt_slice,excepted_endpoints,0
 mtt_slice,exceptions,2
-mtt_slice,hold_slack_ns,0.005252
+mtt_slice,hold_slack_ns,0.005127
 mtt_slice,period_ns,1.176
-mtt_slice,power_mw,36.4168
-mtt_slice,setup_slack_ns,0.081306
+mtt_slice,power_mw,36.3933
+mtt_slice,setup_slack_ns,0.081174
 mtt_slice,synth_cells,16535
 mtt_slice,timed_endpoints,19428
-mtt_slice,wire_length_um,213422
+mtt_slice,wire_length_um,213406
 mtt_slice_950,bench_hit_latency_cycles,10
 mtt_slice_950,bench_lookups_per_cycle,1
-mtt_slice_950,cell_area_um2,3576.78
+mtt_slice_950,cell_area_um2,3576.68
 mtt_slice_950,core_area_um2,15723.7
 mtt_slice_950,die_area_um2,16274
 mtt_slice_950,excepted_endpoints,0
 mtt_slice_950,exceptions,2
-mtt_slice_950,hold_slack_ns,0.005252
+mtt_slice_950,hold_slack_ns,0.005127
 mtt_slice_950,period_ns,1.052
-mtt_slice_950,power_mw,40.6274
-mtt_slice_950,setup_slack_ns,0.012039
+mtt_slice_950,power_mw,40.6351
+mtt_slice_950,setup_slack_ns,0.011069
 mtt_slice_950,synth_cells,16535
 mtt_slice_950,timed_endpoints,19428
-mtt_slice_950,wire_length_um,213422
+mtt_slice_950,wire_length_um,213406

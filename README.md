@@ -24,7 +24,7 @@ between the slices.
 |---|---|---|---|
 | 1.0 | `8b9f0e3` | 850 MHz | signed off at both levels (`runs/top_eco_closure.rst`) |
 | 1.1 | `10258a9` (base `377f70e`) | 850 MHz | signed off at both levels; spare cells and `STATUS[2]` `pool_exhausted` made on metal (`runs/release_11.rst`) |
-| 1.2 | not yet (main) | 950 MHz | the slice is signed off at 950 and 850 MHz; the top is not: in the build of `a0876a0` it meets setup (+6.8 ps) and hold (+10.0 ps) at the grade, and fails on two open nets and a clock slew at TT (see below) |
+| 1.2 | not yet (main) | 950 MHz | both levels pass sign-off at the grade in the build of `c7586b0` (`SIGNOFF PASS elbe_mtt_950`, 30 checks, setup +2.6 ps, hold +10.0 ps; the slice 28 checks); not released, since flat timing across the hierarchy fails hold and the run was not one clean-checkout run (Open items) |
 
 Release 1.2 is the 950 MHz speed grade (core clock 1.052 ns) at the same
 outlines, pins and bumps, built anew from the RTL with `STATUS[2]` in
@@ -58,7 +58,8 @@ The slice signs off at both grades in every build since `7508fdc`:
 `SIGNOFF PASS mtt_slice_950` (28 checks, setup +12.0 ps, hold +5.3 ps)
 and `SIGNOFF PASS mtt_slice` (+81.3 ps at 1.176 ns).
 
-The top of the grade has no sign-off yet. Its builds:
+The top of the grade signs off first in the build of `c7586b0`. Its
+builds:
 
 | build | top after routing, setup / hold at SS | how it ended |
 |---|---|---|
@@ -68,6 +69,7 @@ The top of the grade has no sign-off yet. Its builds:
 | `4ba77a4` (same tree, no buffer removal in the ECO) | -43.7 / +10.0 ps after the first round | second round stopped with `GRT-0116` |
 | `dc9c4e2` (same tree, congestion allowed in the ECO's incremental global route) | -43.3 / +10.0 ps at the fourth round's start | reached GDS; `SIGNOFF FAIL elbe_mtt_950` (26 passed; failed: power, ir, parasitics; open: slack, -43.0 ps) and `SIGNOFF FAIL elbe_mtt` at 850 MHz (27 passed, setup +81.0 ps, hold +10.0 ps; failed: power, ir, parasitics) |
 | `a0876a0` (reset and merge mends, plain names for the SRAM clock buffers, no gate cloning in the top's repairs) | +6.8 / +10.0 ps at the fourth round's start | `RECORD=1 make signoff` from a clean clone: `SIGNOFF FAIL elbe_mtt_950` (25 passed; failed: routing, lvs, parasitics on two open nets; clocks, 62.8 ps of clock slew at TT against 60; slack, only for the pending row that nothing failed under any more) and `SIGNOFF FAIL elbe_mtt` (26 passed, setup +130.8 ps, hold +10.0 ps; failed: routing, lvs, parasitics, clocks); floorplan, spares, pins and scan checks pass, flat timing fails hold (-16.2 ps at SS) |
+| `c7586b0` (ECO reroutes swapped pins' nets, moves far clock leaves), from the routed databases of `a0876a0` | +1.2 / +9.7 ps at the fourth round's start | `SIGNOFF PASS elbe_mtt_950` (30 passed, setup +2.6 ps, hold +10.0 ps) and `SIGNOFF PASS elbe_mtt` at 850 MHz (30 passed, +126.6 ps, +10.0 ps), `SIGNOFF PASS mtt_slice_950` and `mtt_slice` (28 each); the project checks and the power with the grade's slice figure are in `runs/reset_merge_build.rst` |
 
 On the final top of `a0876a0` the floorplan check passes (SLVT 1,776 of
 47,424 cells, 3.7%; 87 spare clusters, 1.50% of the cell area; channels
@@ -262,28 +264,21 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.2, in the order that unblocks most:
 
-- The top of `a0876a0` fails sign-off at both grades on two open nets
-  (`_00063_`, `_29410_`: cells whose inputs the ECO's setup repair
-  swapped kept their old wires) and on the clock slew at TT (62.8 ps
-  against 60 on 7 snapshot registers, whose H-tree leaf stood 56 um
-  away). `c7586b0` makes the ECO reroute the nets of swapped pins and
-  move clock leaf buffers that stand more than 30 um from their
-  registers' centre. A build with it was started and is not part of
-  this record unless a section for it stands in
-  `runs/reset_merge_build.rst`.
-- Flat timing across the hierarchy fails hold in every session of that
-  build: -16.2 ps at SS on the slices' pool request outputs into the
+- Flat timing across the hierarchy fails hold in every session of the
+  build of `a0876a0`: -16.2 ps at SS on the slices' pool request outputs into the
   pool's queues (`u_slice0/u_pool_port.pool_req_tag[21]` into
   `u_pool.g_port[0].u_port.u_queue.g_entry[2]`), -0.0 ps at TT and
   -0.5 ps at FF. The top's sign-off on the slice's timing views reads
   +11.7 ps on the same endpoint; the cause of the difference is not
   traced. Before `6728dbc` the flat timing script stopped at its start
   at the top, so no earlier build of the grade has this figure.
-- `make handoff` has not run on a build of the grade whose top signs
-  off. The hand-off SDC writer and its read-back were run on the
-  slice's final database of the build of `8fff820` and on the top's
-  tree database only. There are no grade timing models or insertion
-  delay in the integration notes yet.
+- The integration notes do not give the grade's timing models'
+  figures or its insertion delay yet.
+- The whole sign-off run of `c7586b0` counted each slice at 36.39 mW
+  (the running script predated `d41092d`); its power and IR pass with
+  the grade's 40.6 mW in a separate `--only power,ir` run (203.1 mW).
+- The ECO's setup margin of 5 ps was not reached at the top: the
+  fourth round started at +1.2 ps, and sign-off reads +2.6 ps.
 - The `miss_ready` input class, which missed by about 43 ps in earlier
   builds, met in `a0876a0` after the first ECO round's Vt swaps. It
   moved by about 70 ps between builds before, so it may miss again.
@@ -295,7 +290,8 @@ Release 1.2, in the order that unblocks most:
 - `make signoff` of the release has not run in one go from a clean
   checkout at one commit: the build of `a0876a0` started at `3b895ad`
   and took the later flow and bench commits in the same build folder,
-  where the content stamps rebuilt every stage of both levels.
+  where the content stamps rebuilt every stage of both levels, and the
+  build of `c7586b0` redid its ECO rounds from a copy of that build.
 - Release 1.1's clock insertion delay was never recorded and its build
   is not on this machine, so the integration notes give the grade's
   alone.
@@ -357,7 +353,7 @@ off at 950 and 850 MHz, its top is not (see Status and Open items).
 (routing below M8) and `mtt_slice_950_units.png` and
 `elbe_mtt_950_units.png` (registers by unit, SLVT cells in red) show the
 grade's slice (build of `4ba77a4`; the slice of `a0876a0` has the same
-figures) and its top, not signed off (build of `a0876a0`), drawn by
+figures) and its top (build of `c7586b0`), drawn by
 `flow/image.tcl` (with `IMAGE_HEIGHT=500`) and `flow/image_place.tcl`.
 
 Releases are named by commit. The repository holds no tags; an earlier
