@@ -19,8 +19,10 @@ test and time the block.
 Changes in release 1.2
 ----------------------
 
-Release 1.2, the 950 MHz speed grade of the block, is not released yet:
-its slice is signed off at the grade, its top is not. The core clock is
+Release 1.2, the 950 MHz speed grade of the block, is not released yet.
+Both levels pass sign-off at the grade and at 850 MHz in the build of
+``c7586b0``, but flat timing across the hierarchy still misses hold by
+16.3 ps at SS on the slices' pool request outputs. The core clock is
 1.052 ns. It keeps the outline, the slices' places, the pins, the ports
 and their budgets, the bump map, the ring clock (5 ns) and the scan shift
 clock (10 ns) of releases 1.0 and 1.1; a project check
@@ -36,7 +38,7 @@ of release 1.1. For the chip it changes these things.
   for inserts and 412 ps for misses. The reset bound into the
   synchroniser and the functional-mode scan budgets follow the period
   (1.052 ns and 526 ps). Each level's layout is also judged against the
-  850 MHz limits; the slice passes both.
+  850 MHz limits; both levels pass both in the build of ``c7586b0``.
 - Chained lookups. A lookup that follows a chain into the overflow pool
   is answered one cycle later than in release 1.1, and its pool port is
   free for the slice's next pool request one cycle later, so chained
@@ -70,8 +72,9 @@ of release 1.1. For the chip it changes these things.
   not recorded.
 - Power. A slice takes 40.6 mW on the workload at the grade (36.4 mW
   at 850 MHz), of which 0.80 mW is leakage, with 2.0% of its cells SLVT
-  (sign-off runs of ``7508fdc`` to ``4ba77a4``). The top's figures wait
-  for its sign-off.
+  (sign-off runs of ``7508fdc`` to ``c7586b0``). The top takes 203.1 mW
+  at the grade with the slices at 40.6 mW each, and 181.9 mW at 850 MHz
+  (build of ``c7586b0``; SRAM power is the specification's estimate).
 - Power grid. Over each slice the top's M7 straps now stand every 2.7 um
   (every 5.4 um in release 1.1), with vias to the slices' M6 supply pins
   and to M8 at each crossing. M8 and M9 and the bumps are unchanged, so

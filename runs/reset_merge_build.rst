@@ -229,3 +229,17 @@ same layout, with setup +126.6 ps and hold +10.0 ps (181.9 mW, again
 with the slices' 850 MHz figure, which is the right one there).
 ``runs/signoff.csv`` holds this run's figures of all four
 configurations.
+
+The release run ended ``17 passed, 6 failed``. The project's checks on
+this build: floorplan and spares at both levels (top SLVT 1,774 of
+47,429 cells, 3.7%; 87 clusters, 1.50%), pins and bumps as in release
+1.1, scan shift through every chain, and static IR (top VDD 2.061% +
+0.276% = 2.337%, VSS 2.306%, against 3%) pass. The six flat-timing
+sessions fail hold as in the build before: -16.3 ps at SS, -0.2 ps at
+TT and -0.6 ps at FF in both modes; setup reads +1.3 ps at SS.
+
+``make handoff`` on this build collected both levels and read every
+view back in 424 s, the eight hand-off SDC files among them (each
+loaded alone in a plain session, ``clk`` at the grade's period). The
+views are of a top that passes sign-off at both grades but fails the
+flat hold check above.

@@ -265,7 +265,8 @@ per stage. A stage is rebuilt when the content of what it reads changes
 Release 1.2, in the order that unblocks most:
 
 - Flat timing across the hierarchy fails hold in every session of the
-  build of `a0876a0`: -16.2 ps at SS on the slices' pool request outputs into the
+  builds of `a0876a0` and `c7586b0` (in the second -16.3 ps at SS,
+  -0.2 ps at TT, -0.6 ps at FF). In the first: -16.2 ps at SS on the slices' pool request outputs into the
   pool's queues (`u_slice0/u_pool_port.pool_req_tag[21]` into
   `u_pool.g_port[0].u_port.u_queue.g_entry[2]`), -0.0 ps at TT and
   -0.5 ps at FF. The top's sign-off on the slice's timing views reads
@@ -273,7 +274,9 @@ Release 1.2, in the order that unblocks most:
   traced. Before `6728dbc` the flat timing script stopped at its start
   at the top, so no earlier build of the grade has this figure.
 - The integration notes do not give the grade's timing models'
-  figures or its insertion delay yet.
+  figures or its insertion delay yet. `make handoff` on the build of
+  `c7586b0` read back every view of both levels in 424 s, the hand-off
+  SDC files of both grades among them.
 - The whole sign-off run of `c7586b0` counted each slice at 36.39 mW
   (the running script predated `d41092d`); its power and IR pass with
   the grade's 40.6 mW in a separate `--only power,ir` run (203.1 mW).
