@@ -121,20 +121,18 @@ net), while ``BufferMove`` alone ends at -2.3 ps and ``SplitLoadMove``
 at -37.0 ps without error. The top's setup repairs now run with
 ``-skip_gate_cloning`` (``b28a2d6``).
 
-========================================== =============== ===============
-top at SS, the grade                       setup (ps)      hold (ps)
-========================================== =============== ===============
-after the tree's repairs                   +0.5            -39.6 (skid)
-after global route's repairs               -26.7           +6.1
-                                           (``miss_ready``)
-routed, ECO round 1 start                  -32.3           +1.0
-ECO round 1, its own timing after repair   +5.3            +10.0
-round 2 start                              -34.5           +9.9
-                                           (pool SRAM
+========================================== ==================== ===============
+top at SS, the grade                       setup (ps)           hold (ps)
+========================================== ==================== ===============
+after the tree's repairs                   +0.5                 -39.6 (skid)
+after global route's repairs               -26.7 (miss_ready)   +6.1
+routed, ECO round 1 start                  -32.3                +1.0
+ECO round 1, its own timing after repair   +5.3                 +10.0
+round 2 start                              -34.5 (pool SRAM     +9.9
                                            write data)
-round 4 start                              +6.8            +10.0
-sign-off ``elbe_mtt_950``                  +6.8            +10.0
-========================================== =============== ===============
+round 4 start                              +6.8                 +10.0
+sign-off ``elbe_mtt_950``                  +6.8                 +10.0
+========================================== ==================== ===============
 
 The ``miss_ready`` inputs into the miss queue, which had missed by
 about 43 ps in the builds before, met after the first round's Vt swaps
