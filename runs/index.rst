@@ -137,4 +137,8 @@ top, build of a50c3ed       detailed      -43.2   n/m     -23.6 SS 0         n/m
 (950 MHz, RVT repeaters)    route
 top, build of 4ba77a4, same first ECO     -43.7   n/m     +10.0    0         n/m   die 357.6x250.6  grade_950.rst
 tree (950 MHz)              round
+top, build of a0876a0       final (s/o)   +6.8    0       +10.0    0         n/m   die 357.6x250.6  reset_merge_build.rst
+(reset and merge mends)
+top, build of c7586b0       final (s/o)   +2.6    0       +10.0    0         0     die 357.6x250.6  reset_merge_build.rst
+(ECO pin swaps, far leaves)
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================
