@@ -53,7 +53,9 @@ of release 1.1. For the chip it changes these things.
   replay end. In releases 1.0 and 1.1 such a pulse opened both ports for
   one cycle before the sweep and lost the transfer taken then; keep
   ``rst_n`` low for at least two cycles with them. The logic reset is
-  released one cycle later than before.
+  released one cycle later than before, in the ring domain too: after
+  ``ring_rst_n`` rises, the ring node consumes again from the fifth rising
+  ``ring_clk`` edge, one ring cycle later than in releases 1.0 and 1.1.
 - Held responses. While ``rsp_ready`` is held low, or a miss waits for
   room in the miss queue, later results still go into the reorder
   buffer, so the pool goes on serving inserts and the visibility bound
@@ -62,13 +64,13 @@ of release 1.1. For the chip it changes these things.
   that needed a pool bucket could take effect later than the bound.
 - Constraints. The hand-off SDC files name their grade and load alone
   (section Views).
-- Timing views. The grade will have its own Liberty views at SS, TT and
-  FF (``elbe_mtt_SS.lib`` and so on, made from the grade's final
-  database and its extraction), which ``make handoff`` collects once the
-  top is signed off. The views of release 1.1 do not describe this
-  layout.
-- Clock insertion delay. The grade's top has no signed-off timing
-  model yet, so its insertion delay is not given here; release 1.1's was
+- Timing views. The grade has its own Liberty views at SS, TT and FF
+  (``elbe_mtt_SS.lib`` and so on, made from the final database and its
+  extraction). ``make handoff`` collected and read back those of the
+  build of ``c7586b0``, which passes sign-off at both grades. The views
+  of release 1.1 do not describe this layout.
+- Clock insertion delay. These notes do not give the figures of the
+  grade's views yet, its insertion delay among them; release 1.1's was
   not recorded.
 - Power. A slice takes 40.6 mW on the workload at the grade (36.4 mW
   at 850 MHz), of which 0.80 mW is leakage, with 2.0% of its cells SLVT

@@ -629,9 +629,10 @@ register's value for a read. For a write it carries the written value,
 also when the write is refused. All other beats are forwarded unchanged.
 
 The node consumes nothing during a ring reset, while a core reset does not
-stop consumption. While the core is in reset, writes update the ring-side
-copy of ``CONTROL``, and reads of the core's registers return status
-"unavailable" with zero data.
+stop consumption. After ``ring_rst_n`` rises, the node consumes again from
+the fifth rising ``ring_clk`` edge. While the core is in reset, writes
+update the ring-side copy of ``CONTROL``, and reads of the core's
+registers return status "unavailable" with zero data.
 
 The registers are listed in the Elbe-MTT interface document, section
 Register ring. ``CONTROL`` is the only configuration register. Its master

@@ -350,8 +350,8 @@ has been seen to fail on a planted fault or a bad input (runs/).
 
 ## Release notes
 
-Release 1.2 (the 950 MHz grade) is not released: its slice is signed
-off at 950 and 850 MHz, its top is not (see Status and Open items).
+Release 1.2 (the 950 MHz grade) is not released; the Status table gives
+its state and Open items what it lacks.
 `doc/images/mtt_slice_950_final.png` and `elbe_mtt_950_final.png`
 (routing below M8) and `mtt_slice_950_units.png` and
 `elbe_mtt_950_units.png` (registers by unit, SLVT cells in red) show the
