@@ -295,9 +295,7 @@ Release 1.2, in the order that unblocks most:
   and took the later flow and bench commits in the same build folder,
   where the content stamps rebuilt every stage of both levels, and the
   build of `c7586b0` redid its ECO rounds from a copy of that build.
-- Release 1.1's clock insertion delay was never recorded and its build
-  is not on this machine, so the integration notes give the grade's
-  alone.
+- Release 1.1's clock insertion delay was never recorded.
 - With G2 a follow holds its pool port one cycle longer, so chained
   lookups queued behind each other on one slice come out up to 33 cycles
   later than in release 1.1 (the bench's `ring` run; `full` took 4,321
