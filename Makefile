@@ -65,8 +65,8 @@ CTS_elbe_mtt := $(call stamp,flow/port_clocks.tcl)
 # placement parasitics. The top's ECO and final timing read the routed
 # slice's views.
 SLICE_EARLY_VIEWS := build/mtt_slice/views_early
-SLICE_EARLY_LIBS := $(foreach corner,SS TT FF,$(SLICE_EARLY_VIEWS)/mtt_slice_$(corner).lib)
-SLICE_LIBS := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/mtt_slice_$(corner).lib)
+SLICE_EARLY_LIBS := $(foreach corner,SS TT FF,$(SLICE_EARLY_VIEWS)/mtt_slice_$(corner).lib $(SLICE_EARLY_VIEWS)/min/mtt_slice_$(corner).lib)
+SLICE_LIBS := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/mtt_slice_$(corner).lib $(SLICE_VIEWS)/min/mtt_slice_$(corner).lib)
 LEF_elbe_mtt := $(call stamp,$(SLICE_EARLY_VIEWS)/mtt_slice.lef)
 EARLY_LIBS_elbe_mtt := $(call stamp,$(SLICE_EARLY_LIBS))
 LIBS_elbe_mtt := $(call stamp,$(SLICE_LIBS))
@@ -257,21 +257,23 @@ $(OUT)/%.png: $(OUT)/%.odb $(call stamp,flow/image.tcl)
 $(OUT)/%_units.png: $(OUT)/%.odb $(call stamp,flow/image_place.tcl)
 	$(call step,$*_units_image,env DATABASE=$< IMAGE=$@ $(OPENROAD) flow/image_place.tcl)
 
-# views for the parent level
-views: $(OUT)/views/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/views/$(LEVEL)_$(corner).lib)
-early-views: $(OUT)/views_early/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/views_early/$(LEVEL)_$(corner).lib)
+# views for the parent level: at each corner the Liberty view and its min
+# view (flow/min_view.py), written in one session
+views: $(OUT)/views/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/views/$(LEVEL)_$(corner).lib $(OUT)/views/min/$(LEVEL)_$(corner).lib)
+early-views: $(OUT)/views_early/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/views_early/$(LEVEL)_$(corner).lib $(OUT)/views_early/min/$(LEVEL)_$(corner).lib)
+MODEL := $(call stamp,flow/timing_model.tcl flow/min_view.py)
 
 $(OUT)/views/$(LEVEL).lef: $(OUT)/6_final.odb $(call stamp,flow/abstract.tcl) $(FLOW)
 	$(call step,views_lef,env DATABASE=$< VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl)
 
-$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/6_final.odb $(call stamp,flow/timing_model.tcl) $(FLOW) $(TIMING)
-	$(call step,views_$*,env DATABASE=$< CORNER=$* VIEW_DIR=$(@D) PARASITICS=$(OUT)/6_final.spef $(OPENROAD) flow/timing_model.tcl)
+$(OUT)/views/$(LEVEL)_%.lib $(OUT)/views/min/$(LEVEL)_%.lib: $(OUT)/6_final.odb $(MODEL) $(FLOW) $(TIMING)
+	$(call step,views_$*,env DATABASE=$< CORNER=$* VIEW_DIR=$(OUT)/views MIN_VIEW_DIR=$(OUT)/views/min PARASITICS=$(OUT)/6_final.spef $(OPENROAD) flow/timing_model.tcl)
 
 $(OUT)/views_early/$(LEVEL).lef: $(OUT)/2_floorplan.odb $(call stamp,flow/abstract.tcl) $(FLOW)
 	$(call step,views_early_lef,env DATABASE=$< VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl)
 
-$(OUT)/views_early/$(LEVEL)_%.lib: $(OUT)/4_cts.odb $(call stamp,flow/timing_model.tcl) $(FLOW) $(TIMING)
-	$(call step,views_early_$*,env DATABASE=$< CORNER=$* VIEW_DIR=$(@D) PARASITICS=placement $(OPENROAD) flow/timing_model.tcl)
+$(OUT)/views_early/$(LEVEL)_%.lib $(OUT)/views_early/min/$(LEVEL)_%.lib: $(OUT)/4_cts.odb $(MODEL) $(FLOW) $(TIMING)
+	$(call step,views_early_$*,env DATABASE=$< CORNER=$* VIEW_DIR=$(OUT)/views_early MIN_VIEW_DIR=$(OUT)/views_early/min PARASITICS=placement $(OPENROAD) flow/timing_model.tcl)
 
 # floorplan IR drop
 ir: $(OUT)/2_floorplan.odb

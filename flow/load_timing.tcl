@@ -4,22 +4,28 @@
 if {![info exists timing_corners]} {
   set timing_corners [list $report_corner]
 }
-# block Liberty at one corner
-proc block_liberty {corner} {
+# Block Liberty at one corner: the view for max delays and its min view,
+# whose clock-to-output arcs carry the earliest arrival, for min delays.
+proc read_block_liberty {corner args} {
   global block_views block_masters
-  return [lmap master $block_masters { string cat $block_views/${master}_$corner.lib }]
+  foreach master $block_masters {
+    read_liberty {*}$args -max $block_views/${master}_$corner.lib
+    read_liberty {*}$args -min $block_views/min/${master}_$corner.lib
+  }
 }
 if {[llength $timing_corners] > 1} {
   define_corners {*}$timing_corners
   foreach corner $timing_corners {
-    foreach lib [concat [kit_liberty $corner] [macro_liberty $macros] [block_liberty $corner]] {
+    foreach lib [concat [kit_liberty $corner] [macro_liberty $macros]] {
       read_liberty -corner $corner $lib
     }
+    read_block_liberty $corner -corner $corner
   }
 } else {
-  foreach lib [concat [kit_liberty $report_corner] [macro_liberty $macros] [block_liberty $report_corner]] {
+  foreach lib [concat [kit_liberty $report_corner] [macro_liberty $macros]] {
     read_liberty $lib
   }
+  read_block_liberty $report_corner
 }
 read_sdc [dict get $modes func]
 source $platform_dir/setRC.tcl

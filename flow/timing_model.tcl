@@ -6,9 +6,12 @@ set corner $::env(CORNER)
 # One corner a session, since a session with several gives the fast view
 # the slow clock-to-output. A level with hardened blocks reads their
 # Liberty too, or its paths through them (the top's scan ports) get no arcs.
-set block_libs [lmap master $block_masters { string cat $block_views/${master}_$corner.lib }]
-foreach lib [concat [kit_liberty $corner] [macro_liberty $macros] $block_libs] {
+foreach lib [concat [kit_liberty $corner] [macro_liberty $macros]] {
   read_liberty $lib
+}
+foreach master $block_masters {
+  read_liberty -max $block_views/${master}_$corner.lib
+  read_liberty -min $block_views/min/${master}_$corner.lib
 }
 
 # The port drivers and the derates are left out of the constraints.
@@ -56,3 +59,49 @@ if {$::env(PARASITICS) eq "placement"} {
 
 set view $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# Min view
+#
+# The view's clock-to-output arcs carry the latest arrival at each output,
+# and a parent reads the same arcs for hold. Within one corner the kit's
+# pin capacitances have a range, so the earliest arrival at the slice's
+# outputs comes some 20 to 35 ps before the latest at SS. The min view
+# lowers each clock-to-output table by its port's spread, rise and fall
+# apart; a parent reads it with read_liberty -min beside this view with
+# -max. Sign-off reads one view a corner, this one.
+if {[info exists ::env(MIN_VIEW_DIR)]} {
+  set spreads $view_dir/${design}_${corner}_spreads.txt
+  set handle [open $spreads w]
+  set count 0
+  foreach port [get_ports -filter "direction==output"] {
+    set name [get_full_name $port]
+    set row [list $name]
+    foreach rf {rise fall} {
+      set arrivals {}
+      foreach min_max {min max} {
+        set ends [find_timing_paths -path_delay $min_max -${rf}_to $port -unconstrained]
+        if {![llength $ends]} continue
+        set end [lindex $ends 0]
+        set start [get_full_name [get_property $end startpoint]]
+        if {[llength [get_ports -quiet $start]]} {
+          error "$name is reached from the input $start, which the view has no arc for"
+        }
+        lappend arrivals [expr {[$end data_arrival_time] * 1e12}]
+      }
+      if {[llength $arrivals] == 2} {
+        lappend row [format %.3f [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]]
+      }
+    }
+    # an output that no register drives (a tied one) has no arc
+    if {[llength $row] == 3} {
+      puts $handle [join $row "\t"]
+      incr count
+    } elseif {[llength $row] != 1} {
+      error "$name has a clocked path on one edge only"
+    }
+  }
+  close $handle
+  file mkdir $::env(MIN_VIEW_DIR)
+  puts [exec python3 flow/min_view.py $view $spreads $::env(MIN_VIEW_DIR)/${design}_$corner.lib ${design}_${corner}_min]
+}
+

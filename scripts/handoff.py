@@ -200,6 +200,12 @@ class Handoff:
                          f"timing model at {corner} from the final database and build/{self.folders[level]}/6_final.spef,"
                          " with the functional constraints less their port drivers and the scan enable free"
                          + (", the blocks by their own Liberty of that corner" if level_settings["block_masters"] else "")))
+            rows.append((f"min/{level}_{corner}.lib", views / "min" / f"{level}_{corner}.lib",
+                         f"{view_run}, flow/timing_model.tcl and flow/min_view.py",
+                         view_log / (f"{level}_views_{corner}.log" if made_here else f"views_{corner}.log"),
+                         f"min view at {corner}: the timing model above with each clock-to-output arc lowered to"
+                         " the earliest arrival at its output, for min delays (read_liberty -min beside the"
+                         " timing model with -max)"))
         for grade, period in self.grades.items():
             for mode in MODES:
                 name = self.constraints_name(level, mode, grade)
@@ -230,6 +236,7 @@ class Handoff:
                 "FLOW_OUT": str(self.work / level),
                 "DATABASE": str(build / "6_final.odb"),
                 "VIEW_DIR": str(self.work / level / "views"),
+                "MIN_VIEW_DIR": str(self.work / level / "views" / "min"),
                 "PARASITICS": str(build / "6_final.spef"),
             }
             # The blocks are read through their hand-off views, so the top's
@@ -299,6 +306,7 @@ class Handoff:
             raise HandoffError(f"{source} is missing")
         if source.stat().st_size == 0:
             raise HandoffError(f"{source} is empty")
+        target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, target)
 
     def shown(self, path):

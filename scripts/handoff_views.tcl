@@ -67,24 +67,27 @@ foreach corner {SS TT FF} {
   foreach lib [kit_liberty $corner] {
     read_liberty -corner $corner $lib
   }
-  read_liberty -corner $corner $folder/${design}_$corner.lib
-
-  set library [sta::find_liberty ${design}_$corner]
-  if {$library eq "NULL"} {
-    error "${design}_$corner.lib holds no library ${design}_$corner"
-  }
-  if {[$library find_liberty_cell $design] eq "NULL"} {
-    error "${design}_$corner.lib holds no cell $design"
-  }
-  # write_timing_model lists the supply pins as plain inputs.
-  set names {}
-  foreach pin [get_lib_pins ${design}_$corner/$design/*] {
-    set name [get_name $pin]
-    if {![$pin is_bus] && $name ni [concat {*}[dict values $supplies]]} {
-      lappend names $name
+  # the timing model for max delays and its min view for min delays
+  foreach {file library_name min_max} [list ${design}_$corner.lib ${design}_$corner -max \
+                                            min/${design}_$corner.lib ${design}_${corner}_min -min] {
+    read_liberty -corner $corner $min_max $folder/$file
+    set library [sta::find_liberty $library_name]
+    if {$library eq "NULL"} {
+      error "$file holds no library $library_name"
     }
+    if {[$library find_liberty_cell $design] eq "NULL"} {
+      error "$file holds no cell $design"
+    }
+    # write_timing_model lists the supply pins as plain inputs.
+    set names {}
+    foreach pin [get_lib_pins $library_name/$design/*] {
+      set name [get_name $pin]
+      if {![$pin is_bus] && $name ni [concat {*}[dict values $supplies]]} {
+        lappend names $name
+      }
+    }
+    compare_ports $file $names
   }
-  compare_ports ${design}_$corner.lib $names
 }
 
 puts "read back complete"

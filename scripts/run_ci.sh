@@ -8,9 +8,10 @@ mkdir -p $log_dir
 source scripts/tally.sh
 
 # short checks in turn
-for name in model fourstate invariants; do
+for name in model min-view fourstate invariants; do
   case $name in
     model) command=(python3 -m pytest -q -p no:cacheprovider tests/test_model.py) ;;
+    min-view) command=(python3 -m pytest -q -p no:cacheprovider tests/test_min_view.py) ;;
     fourstate) command=(bash tests/fourstate/run.sh) ;;
     invariants) command=(bash tests/invariants/run.sh) ;;
   esac
