@@ -390,12 +390,26 @@ parasitics          ``LEVEL_SS.spef`` and TT, FF    SS, TT, FF       the sign-of
 abstract            ``LEVEL.lef``                   n/a              final database
 timing model        ``LEVEL_SS.lib`` and TT, FF     SS, TT, FF       final database and its extraction,
                                                                      functional constraints
+min view            ``min/LEVEL_SS.lib`` and TT, FF SS, TT, FF       the timing model, each clock-to-output
+                                                                     arc at the earliest arrival
 constraints         ``LEVEL.func.950.sdc``,         func, shift      the committed SDC at 1.052 ns on the
                     ``LEVEL.shift.950.sdc``                          final database, its extraction and
                                                                      the built tree, by ``write_sdc``
 constraints         ``LEVEL.func.850.sdc``,         func, shift      the same at 1.176 ns
                     ``LEVEL.shift.850.sdc``
 =================== =============================== ================ =====================================
+
+A timing model gives each clock-to-output arc one delay, that of the
+latest arrival at the output, and an analysis that reads only the model
+takes that delay for hold as well. Within one corner the kit's pin
+capacitance ranges put the earliest arrival at a slice output 17 to 34 ps
+before the latest at SS. The min view is the same model with each
+clock-to-output arc lowered to the earliest arrival, rise and fall apart.
+Read it for min delays beside the timing model for max delays (in
+OpenSTA, ``read_liberty -min`` and ``read_liberty -max`` for the same
+corner), as the top's flow reads the slice's. Sign-off reads the timing
+model alone, and the top's hold through the slices is judged by flat
+timing across both levels.
 
 The layout is signed off at both speed grades, so the constraints come
 in one set for each. ``LEVEL.MODE.950.sdc`` is for the 950 MHz grade

@@ -207,7 +207,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the four-state reset simulation,
+It runs the reference model's tests, the min view writer's tests (a
+small view, and four bad inputs on which it must stop), the four-state
+reset simulation,
 the slice's invariant tests (the bank queue's depth bound and the insert
 engine's search step, each also run once with a planted fault that it
 must catch), `signoff run --only lock,design,bench,coverage,mutants` on both levels,
@@ -245,7 +247,8 @@ outcomes are in `runs/grade_950.rst`.
     make handoff
 
 collects the hand-off views of both levels from the same build (GDS,
-netlist, SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, and the
+netlist, SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF with a
+min view at each, and the
 SDC of each mode for each grade, written from the committed SDC on the
 final database so that each loads alone), as judged by the grade's sign-off runs, with a manifest of sizes, checksums and the commit, and reads
 each view back with the tool that takes it; it fails on a view that does
@@ -253,6 +256,15 @@ not read. On the signed-off build of `8b9f0e3` every view of both levels
 read back in 138 s, and on that of `10258a9` (release 1.1) in 159 s; on
 the build of `94f3bda`, truncated, empty and missing copies made it fail
 (`runs/handoff_views.rst`).
+
+The slice's views for the top are an abstract and, at each of SS, TT
+and FF, a Liberty timing model and its min view, both written in one
+session of that corner (`flow/timing_model.tcl`). The model's
+clock-to-output arcs carry the latest arrival at each output; the min
+view (`flow/min_view.py`) lowers each of them by the output's spread
+between its latest and earliest arrival in the same session. The top's
+stages read the model for max delays and the min view for min delays
+(`flow/load_timing.tcl`); sign-off reads the model alone.
 
 Single stages: `make slice-place`, `slice-cts`, `slice-route`,
 `slice-final`, `slice-views`, `slice-check`, `slice-ir-static`, and the
