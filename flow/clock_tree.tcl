@@ -56,7 +56,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 # flops read 96.9 ps of clock slew at typical against 60 (base of
 # b2054ee). Behind a buffer the long wire carries one input pin, and the
 # flops a short wire of their own. Far sinks are taken from the farthest
-# one, each with the others within half the reach of it.
+# one, each with the others within half the reach of it. Every flop counts,
+# the synchronisers' stages without scan (DFFHQN) among them.
 if {[info exists clock_leaf_reach]} {
   set reach [ord::microns_to_dbu $clock_leaf_reach]
   set far_buffers 0
@@ -67,7 +68,7 @@ if {[info exists clock_leaf_reach]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[regexp {^(SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
         lappend sinks $iterm
       }
     }
