@@ -79,14 +79,18 @@ if {[info exists ::env(MIN_VIEW_DIR)]} {
     foreach rf {rise fall} {
       set arrivals {}
       foreach min_max {min max} {
-        set ends [find_timing_paths -path_delay $min_max -${rf}_to $port -unconstrained]
-        if {![llength $ends]} continue
-        set end [lindex $ends 0]
-        set start [get_full_name [get_property $end startpoint]]
-        if {[llength [get_ports -quiet $start]]} {
-          error "$name is reached from the input $start, which the view has no arc for"
+        # Paths from inputs (an asynchronous reset through a flop's clear)
+        # make no clock-to-output arc, so the first path from a register
+        # counts, as write_timing_model takes the clocked paths alone.
+        set ends [find_timing_paths -path_delay $min_max -${rf}_to $port -unconstrained \
+          -group_path_count 100 -endpoint_path_count 100]
+        foreach end $ends {
+          set start [get_full_name [get_property $end startpoint]]
+          if {![llength [get_ports -quiet $start]]} {
+            lappend arrivals [expr {[$end data_arrival_time] * 1e12}]
+            break
+          }
         }
-        lappend arrivals [expr {[$end data_arrival_time] * 1e12}]
       }
       if {[llength $arrivals] == 2} {
         lappend row [format %.3f [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]]
