@@ -141,4 +141,8 @@ top, build of a0876a0       final (s/o)   +6.8    0       +10.0    0         n/m
 (reset and merge mends)
 top, build of c7586b0       final (s/o)   +2.6    0       +10.0    0         0     die 357.6x250.6  reset_merge_build.rst
 (ECO pin swaps, far leaves)
+top, build of b3c6da6       final (s/o)   -9.1    -25.9   +8.4     0         0     die 357.6x250.6  min_view_build.rst
+(slice min views)
+top, build of 59880e3       final (s/o)   -9.8    -33.9   +7.3     0         0     die 357.6x250.6  min_view_build.rst
+(far leaf, ECO margin 25)
 =========================== ============= ======= ======= ======== ========= ===== ================ ==========================

@@ -1,34 +1,34 @@
 name,figure,value
 elbe_mtt,bench_hit_latency_cycles,10
 elbe_mtt,bench_lookups_per_cycle,1
-elbe_mtt,cell_area_um2,8093.88
+elbe_mtt,cell_area_um2,8126.34
 elbe_mtt,core_area_um2,88288.3
 elbe_mtt,die_area_um2,89605.8
 elbe_mtt,excepted_endpoints,772
 elbe_mtt,exceptions,17
-elbe_mtt,hold_slack_ns,0.010043
+elbe_mtt,hold_slack_ns,0.007312
 elbe_mtt,max_delays_ns,6.176
 elbe_mtt,period_ns,1.176
-elbe_mtt,power_mw,181.916
-elbe_mtt,setup_slack_ns,0.126609
+elbe_mtt,power_mw,181.915
+elbe_mtt,setup_slack_ns,0.114154
 elbe_mtt,synth_cells,39867
 elbe_mtt,timed_endpoints,47374
-elbe_mtt,wire_length_um,475805
+elbe_mtt,wire_length_um,476852
 elbe_mtt_950,bench_hit_latency_cycles,10
 elbe_mtt_950,bench_lookups_per_cycle,1
-elbe_mtt_950,cell_area_um2,8093.88
+elbe_mtt_950,cell_area_um2,8126.34
 elbe_mtt_950,core_area_um2,88288.3
 elbe_mtt_950,die_area_um2,89605.8
 elbe_mtt_950,excepted_endpoints,772
 elbe_mtt_950,exceptions,17
-elbe_mtt_950,hold_slack_ns,0.010043
+elbe_mtt_950,hold_slack_ns,0.007312
 elbe_mtt_950,max_delays_ns,6.052
 elbe_mtt_950,period_ns,1.052
-elbe_mtt_950,power_mw,186.126
-elbe_mtt_950,setup_slack_ns,0.002609
+elbe_mtt_950,power_mw,203.091
+elbe_mtt_950,setup_slack_ns,-0.009846
 elbe_mtt_950,synth_cells,39867
 elbe_mtt_950,timed_endpoints,47374
-elbe_mtt_950,wire_length_um,475805
+elbe_mtt_950,wire_length_um,476852
 elbe_mtt_eco,bench_hit_latency_cycles,10
 elbe_mtt_eco,bench_lookups_per_cycle,1
 elbe_mtt_eco,cell_area_um2,7998.09

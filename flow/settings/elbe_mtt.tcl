@@ -243,11 +243,12 @@ set utilisation_ceiling 0.70
 # ECO repair margins on extracted parasitics. Hold keeps 10 ps: in flat
 # timing, with the slices' own trees on the clock root, the port path from
 # req_vpn[12] to the lookup skid read 8.6 ps worse than at the top alone
-# (-3.5 ps at SS against +5.1, run of 04ab073). Setup keeps 25 ps: a net
-# that a repair changes has no parasitics in the round (EST-0027, wire load
-# models), and the miss queue's input paths from miss_ready, repaired to
-# +5.4 ps by a pin swap in the round, read -9.9 and -14.9 ps on the next
-# round's extraction (build of b3c6da6).
+# (-3.5 ps at SS against +5.1, run of 04ab073). Setup keeps 25 ps. A net
+# that a repair rewires has no parasitics in the round (EST-0027, wire load
+# models), so a pin swap on the miss queue's miss_ready paths reads about
+# 20 ps better in the round than on the next round's extraction. The swap
+# alone still reaches this margin, and those paths stay 10 to 16 ps short
+# after each round (builds of b3c6da6 and 59880e3).
 set eco_setup_margin 25
 set eco_hold_margin 10
 set slvt_share_max 0.32

@@ -24,7 +24,12 @@ between the slices.
 |---|---|---|---|
 | 1.0 | `8b9f0e3` | 850 MHz | signed off at both levels (`runs/top_eco_closure.rst`) |
 | 1.1 | `10258a9` (base `377f70e`) | 850 MHz | signed off at both levels; spare cells and `STATUS[2]` `pool_exhausted` made on metal (`runs/release_11.rst`) |
-| 1.2 | not yet (main) | 950 MHz | both levels pass sign-off at the grade in the build of `c7586b0` (`SIGNOFF PASS elbe_mtt_950`, 30 checks, setup +2.6 ps, hold +10.0 ps; the slice 28 checks); not released, since flat timing across the hierarchy fails hold and the run was not one clean-checkout run (Open items) |
+| 1.2 | not yet (main) | 950 MHz | in the build of `59880e3` (one clean-checkout run) the slice signs off at both grades and flat timing across the hierarchy passes hold in all six sessions, but the top fails sign-off at the grade on setup (-9.8 ps, the `miss_ready` input paths into the miss queue); it passes sign-off at 850 MHz (`SIGNOFF PASS elbe_mtt`, setup +114.2 ps, hold +7.3 ps); the build of `c7586b0` passed sign-off at both levels and failed flat hold (Open items) |
+
+The figures of release 1.2 come from the build of `59880e3` unless a
+line names another. The commits after it change documents, comments and
+which paths the min view's spreads are taken from (`ed67aa8`, after which
+the slice's views come out byte for byte as before).
 
 Release 1.2 is the 950 MHz speed grade (core clock 1.052 ns) at the same
 outlines, pins and bumps, built anew from the RTL with `STATUS[2]` in
@@ -58,8 +63,8 @@ The slice signs off at both grades in every build since `7508fdc`:
 `SIGNOFF PASS mtt_slice_950` (28 checks, setup +12.0 ps, hold +5.3 ps)
 and `SIGNOFF PASS mtt_slice` (+81.3 ps at 1.176 ns).
 
-The top of the grade signs off first in the build of `c7586b0`. Its
-builds:
+The top of the grade signed off first in the build of `c7586b0`, whose
+flat timing failed hold. Its builds:
 
 | build | top after routing, setup / hold at SS | how it ended |
 |---|---|---|
@@ -69,7 +74,9 @@ builds:
 | `4ba77a4` (same tree, no buffer removal in the ECO) | -43.7 / +10.0 ps after the first round | second round stopped with `GRT-0116` |
 | `dc9c4e2` (same tree, congestion allowed in the ECO's incremental global route) | -43.3 / +10.0 ps at the fourth round's start | reached GDS; `SIGNOFF FAIL elbe_mtt_950` (26 passed; failed: power, ir, parasitics; open: slack, -43.0 ps) and `SIGNOFF FAIL elbe_mtt` at 850 MHz (27 passed, setup +81.0 ps, hold +10.0 ps; failed: power, ir, parasitics) |
 | `a0876a0` (reset and merge mends, plain names for the SRAM clock buffers, no gate cloning in the top's repairs) | +6.8 / +10.0 ps at the fourth round's start | `RECORD=1 make signoff` from a clean clone: `SIGNOFF FAIL elbe_mtt_950` (25 passed; failed: routing, lvs, parasitics on two open nets; clocks, 62.8 ps of clock slew at TT against 60; slack, only for the pending row that nothing failed under any more) and `SIGNOFF FAIL elbe_mtt` (26 passed, setup +130.8 ps, hold +10.0 ps; failed: routing, lvs, parasitics, clocks); floorplan, spares, pins and scan checks pass, flat timing fails hold (-16.2 ps at SS) |
-| `c7586b0` (ECO reroutes swapped pins' nets, moves far clock leaves), from the routed databases of `a0876a0` | +1.2 / +9.7 ps at the fourth round's start | `SIGNOFF PASS elbe_mtt_950` (30 passed, setup +2.6 ps, hold +10.0 ps) and `SIGNOFF PASS elbe_mtt` at 850 MHz (30 passed, +126.6 ps, +10.0 ps), `SIGNOFF PASS mtt_slice_950` and `mtt_slice` (28 each); the project checks and the power with the grade's slice figure are in `runs/reset_merge_build.rst` |
+| `c7586b0` (ECO reroutes swapped pins' nets, moves far clock leaves), from the routed databases of `a0876a0` | +1.2 / +9.7 ps at the fourth round's start | `SIGNOFF PASS elbe_mtt_950` (30 passed, setup +2.6 ps, hold +10.0 ps) and `SIGNOFF PASS elbe_mtt` at 850 MHz (30 passed, +126.6 ps, +10.0 ps), `SIGNOFF PASS mtt_slice_950` and `mtt_slice` (28 each); flat timing fails hold (-16.3 ps at SS); the project checks and the power with the grade's slice figure are in `runs/reset_merge_build.rst` |
+| `b3c6da6` (the top reads the slices' min views for min delays), `RECORD=1 make signoff` from a clean clone | -14.9 / +10.0 ps at the fourth round's start | `SIGNOFF FAIL elbe_mtt_950` (28 passed; failed: slack, setup -9.1 ps from `miss_ready` into `u_miss_queue.read_pointer[1]`; clocks, 62.975 ps of clock slew at TT on a synchroniser flop 82 um from its leaf) and `SIGNOFF FAIL elbe_mtt` (29 passed; failed: clocks); the slice passes at both grades; flat timing passes in all six sessions (hold +5.7 ps SS, +4.5 ps TT, +5.1 ps FF) (`runs/min_view_build.rst`) |
+| `59880e3` (the far-leaf rule takes the synchronisers' flops; ECO setup margin 25 ps), `RECORD=1 make signoff` from a clean clone | -15.9 / +7.1 ps at the fourth round's start | `SIGNOFF FAIL elbe_mtt_950` (29 passed; failed: slack, setup -9.8 ps from `miss_ready` into `u_miss_queue.read_pointer[1]`; hold +7.3 ps) and `SIGNOFF PASS elbe_mtt` at 850 MHz (30 passed, +114.2 ps, +7.3 ps); the slice passes at both grades; flat timing passes hold in all six sessions (+6.0 ps SS, +11.0 ps TT, +5.1 ps FF) and fails setup in the functional mode at SS by 0.2 ps on the same `miss_ready` path; `make signoff` ends `21 passed, 2 failed` (`runs/min_view_build.rst`) |
 
 On the final top of `a0876a0` the floorplan check passes (SLVT 1,776 of
 47,424 cells, 3.7%; 87 spare clusters, 1.50% of the cell area; channels
@@ -276,37 +283,48 @@ per stage. A stage is rebuilt when the content of what it reads changes
 
 Release 1.2, in the order that unblocks most:
 
-- Flat timing across the hierarchy fails hold in every session of the
-  builds of `a0876a0` and `c7586b0` (in the second -16.3 ps at SS,
-  -0.2 ps at TT, -0.6 ps at FF). In the first: -16.2 ps at SS on the slices' pool request outputs into the
-  pool's queues (`u_slice0/u_pool_port.pool_req_tag[21]` into
-  `u_pool.g_port[0].u_port.u_queue.g_entry[2]`), -0.0 ps at TT and
-  -0.5 ps at FF. The top's sign-off on the slice's timing views reads
-  +11.7 ps on the same endpoint; the cause of the difference is not
-  traced. Before `6728dbc` the flat timing script stopped at its start
-  at the top, so no earlier build of the grade has this figure.
+- The top's sign-off reads each slice by its timing model alone, whose
+  clock-to-output arcs carry the latest arrival at each output, so it
+  reads hold on the slices' outputs better than flat timing does, by up to
+  the largest spread between an output's latest and earliest arrival
+  (33.6 ps at SS, before derating). Flat timing across the hierarchy
+  (`scripts/flat_timing.tcl`) judges those paths; the top's flow reads the
+  slices' min views for min delays, and with them flat timing passes hold
+  in all six sessions of the builds of `b3c6da6` (+5.7 ps at SS, +4.5 ps at
+  TT, +5.1 ps at FF) and `59880e3` (+6.0, +11.0, +5.1 ps;
+  `runs/min_view_build.rst`). In the second, flat timing fails setup in
+  the functional mode at SS by 0.2 ps, on the `miss_ready` path below.
 - The integration notes do not give the grade's timing models'
   figures or its insertion delay yet. `make handoff` on the build of
   `c7586b0` read back every view of both levels in 424 s, the hand-off
-  SDC files of both grades among them.
+  SDC files of both grades among them. With the min views, a trial on the
+  build of `b3c6da6` (which fails the top's sign-off) read back every view
+  of both levels, the six min views among them, in 567 s
+  (`runs/min_view_build.rst`).
 - The whole sign-off run of `c7586b0` counted each slice at 36.39 mW
   (the running script predated `d41092d`); its power and IR pass with
   the grade's 40.6 mW in a separate `--only power,ir` run (203.1 mW).
-- The ECO's setup margin of 5 ps was not reached at the top: the
-  fourth round started at +1.2 ps, and sign-off reads +2.6 ps.
-- The `miss_ready` input class, which missed by about 43 ps in earlier
-  builds, met in `a0876a0` after the first ECO round's Vt swaps. It
-  moved by about 70 ps between builds before, so it may miss again.
+- The top misses setup at the grade on the `miss_ready` input paths into
+  the miss queue (`u_miss_queue.read_pointer[1]` and its neighbours):
+  -9.8 ps in sign-off of the build of `59880e3`, -9.1 ps in that of
+  `b3c6da6`. The class met in `a0876a0` and `c7586b0` after the ECO's Vt
+  swaps on RVT cells; in these builds the routed path is SLVT already.
+  Each ECO round repairs it in its own session with a pin swap on the NOR
+  gate that `miss_ready` enters, which drops the two swapped nets'
+  parasitics until they are routed again (`EST-0027`), so the round reads
+  about +6 ps and the next round's extraction -10 to -16 ps, the swap
+  undone and redone in turn. A setup margin of 25 ps in place of 5 did not
+  change that (`59880e3`). Setup repair in the ECO without pin swaps (Vt
+  and size moves keep the nets' parasitics) is the next step and has not
+  been run.
 - With SLVT channel repeaters the ECO's hold repair mended the request
   inputs' hold into the lookup skid by resizing alone and left -26.7 ps
   (121 buffers and +10.0 ps in the build before), and that round's global
   route then stopped with `GRT-0116` after `GRT-0304` on 34 nets. The
   cause in the resizer is not known; the repeaters are RVT again.
-- `make signoff` of the release has not run in one go from a clean
-  checkout at one commit: the build of `a0876a0` started at `3b895ad`
-  and took the later flow and bench commits in the same build folder,
-  where the content stamps rebuilt every stage of both levels, and the
-  build of `c7586b0` redid its ECO rounds from a copy of that build.
+- `make signoff` has run in one go from a clean checkout at one commit
+  for `b3c6da6` and `59880e3`, both failing the top's sign-off at the
+  grade; no build that passes every check has.
 - Release 1.1's clock insertion delay was never recorded.
 - With G2 a follow holds its pool port one cycle longer, so chained
   lookups queued behind each other on one slice come out up to 33 cycles
@@ -327,9 +345,9 @@ Release 1.2, in the order that unblocks most:
   of which only loads a register that nothing reads in that cycle (the
   miss store's write enable reduced to `halfway`, the pool's `following`
   stuck at 1 or loading for clears too).
-- The top's 80 um far-leaf reach has not acted in any run, and the 125 um
-  ring-clock leaf of the run of `04ab073` is not known to be prevented by
-  anything else.
+- The top's 80 um far-leaf reach first acted in the build of `59880e3`,
+  on one synchroniser flop. The 125 um ring-clock leaf of the run of
+  `04ab073` is not known to be prevented by anything else.
 - Every input path's capture clock takes the early derate, and the
   reference register the late one, on about 700 ps of the top's
   insertion delay at SS, which costs the port paths about 70 ps.
